@@ -1,0 +1,281 @@
+posadas-rdh implementation plan
+===============================
+
+posadas-rdh is the detection head of an automotive imaging radar processor. It
+takes each frame's heatmap rows and CFAR peaks from a 128-bit AXI4-Stream,
+refines each peak's range and azimuth, resolves its Doppler ambiguity against
+the previous frame of the other chirp configuration, suppresses duplicate
+detections and sends the detections to the tracker on a second 128-bit
+AXI4-Stream. It is built in ASAP7 for a 1.0 GHz core clock, as eight copies
+of one hardened slice (``rdh_slice``) and a top level (``rdh_top``) that holds
+the shared logic. The ports, formats, registers and the exact arithmetic are
+in the Interface specification. This document gives the structure, the
+floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+The CFAR engine sends a frame as 1,024 row beats and then its peaks. The top
+distributes every beat by range to the slice that owns it. Slice k owns range
+bins 64k to 64k + 63, and a row at the edge of a slice is also kept by the
+neighbour as a halo row. A peak near a slice edge is also sent to the
+neighbour as a record, so that a target that crosses the edge between frames
+still finds its candidate.
+
+Each slice refines the peak from the slab, resolves the velocity against the
+candidate list of the previous frame, writes the peak into the list for the
+next frame and suppresses weaker detections nearby. The top stitches
+detections across slice edges, merges the slices onto the output stream and
+closes every frame with a trailer beat.
+
+Slice units
+~~~~~~~~~~~
+
+=======================  ==========================  ==========================================================
+Unit                     Module                      Function
+=======================  ==========================  ==========================================================
+ingress                  ``rdh_slice_ingress``       port registers, 16-entry queue, row staging, credits
+slab                     ``rdh_slab``                two 64 x 256 banks alternating by frame, two halo rows a bank
+peak decoder             ``rdh_peak_decoder``        three-row cache, parabolic range and azimuth offsets
+residue matcher          ``rdh_residue_matcher``     candidate store of 2 x ``MATCH_WINDOW``, 5 x ``MATCH_WINDOW`` residue compares
+candidate list           ``rdh_candidate_list``      two 256 x 64 banks alternating by frame, range-bin index
+cluster suppressor       ``rdh_cluster_suppressor``  16-entry window, one-cycle compare and insert loop
+egress                   ``rdh_slice_egress``        output register and output credits
+=======================  ==========================  ==========================================================
+
+Top units
+~~~~~~~~~
+
+===========================  ============================  ================================
+Unit                         Module                        Place
+===========================  ============================  ================================
+distributor                  ``rdh_ingress``               west end of the spine
+register file                ``rdh_regfile``               west end of the spine
+configuration crossing       ``rdh_config_cdc``            west end of the spine
+status crossing              ``rdh_status_cdc``            west end of the spine
+spine pipeline stage         ``rdh_spine_stage``           spine midpoint
+boundary stitcher            ``rdh_stitcher`` (7)          east end of the spine
+merger                       ``rdh_merger``                east end of the spine
+===========================  ============================  ================================
+
+Memories
+--------
+
+======================================  ====================  ============  ==============  ===============
+Instances in each slice                 Macro                 Words x bits  Size (um)       Use
+======================================  ====================  ============  ==============  ===============
+``u_slab_ram0``, ``u_slab_ram1``        ``fakeram7_64x256``   64 x 256      33.25 x 46.80   slab banks
+``u_list_ram0``, ``u_list_ram1``        ``fakeram_256x64``    256 x 64      16.72 x 42.00   candidate lists
+======================================  ====================  ============  ==============  ===============
+
+Both macros are single-port, have all pins on one long edge on M4 and come
+with a typical Liberty view only. Timing that rests on them carries a 10%
+derate and is an estimate. Their hold requirement is a flat 50 ps at every
+corner. The kit ships no simulation model of ``fakeram7_64x256``, and its
+model of ``fakeram_256x64`` ORs every write into the old word, so the project
+has its own models of both (``models/``), with plain writes and read data that
+is defined only in the cycle after a read. The design registers read data in
+that cycle. Each macro sits behind a wrapper (``rdh_sram_slab``,
+``rdh_sram_list``). Eight slices hold 32 macros.
+
+Bank use. Frame N writes slab bank N mod 2 with its rows and reads it for its
+peaks. It reads list bank (N - 1) mod 2 and writes list bank N mod 2. Frame N
+starts only after the trailer of frame N - 2 has left the top, so no bank is
+written while an older frame still reads it. List writes are made in queue
+order when an entry leaves the queue head, so a later peak never reads a bank
+before an earlier entry's record is in it.
+
+Clocks, resets and test
+-----------------------
+
+======  =====================================  ==================================  ===================
+Clock   Period                                 Source                              Domain
+======  =====================================  ==================================  ===================
+clk     1.0 ns (``func``), 10 ns (``shift``)   clock generator, southwest corner   all but the register file
+hclk    2.5 ns (``func``), 10 ns (``shift``)   west edge, asynchronous to clk      register file, AHB-Lite
+======  =====================================  ==================================  ===================
+
+Each reset pin is synchronised into its domain by ``rdh_sync`` and held for 16
+cycles after the pin rises, so credits in flight drain before any counter
+restarts. The logic then resets synchronously, because no ASAP7 scan flop has
+an asynchronous reset. Each slice takes its reset from its own pipeline
+register at the top. The behaviour of each reset alone is specified in the
+Interface specification, section Resets.
+
+Configuration crosses from ``hclk`` to ``clk`` by a four-phase request and
+acknowledge with the data held stable, and status snapshots cross back the
+same way. Every unit that reads configuration keeps two sets, chosen by the
+frame parity that travels with each entry. The candidate list keeps the span
+of the frame that wrote each bank, so a later commit never changes how old
+records are reduced.
+
+Every flop is a scan flop. Register banks with an enable sit behind
+``rdh_clock_gate``, whose test enable is ``scan_en``. Each slice has four
+chains, the top two chains of ``clk`` flops and one of ``hclk`` flops, 35 in
+all. No chain crosses a clock domain. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is held at 1. In ``func`` it is held at 0.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline follows from its area at the 52% utilisation of the
+requirements. Utilisation counts placed standard cells, taps included, and
+macros over the core area.
+
+==============================================  ============
+Item                                            Area (um2)
+==============================================  ============
+two slab banks, 2 x 33.25 x 46.80               3,112
+two list banks, 2 x 16.72 x 42.00               1,404
+standard cells after tree, repair and scan      about 3,600
+total                                           about 8,120
+core at 52%                                     about 15,600
+==============================================  ============
+
+A square of 125 um gives 15,625 um2. The standard-cell estimate assumes 24,000
+placed cells of about 0.15 um2, with scan (about 12%), the clock tree and
+repair (about 10%) and 2,000 to 3,400 hold buffers at the SRAM inputs. The
+outline is frozen with the RTL at the size at which the routed slice is at 52%
+within one point.
+
+In the slice as placed in the lower row, every port sits on the north edge,
+which faces the spine, with the clock pin at its middle. The slab banks stand
+one above the other against the west edge, mirrored so that their pins face
+east. The list banks stand against the east edge with their pins facing west.
+The decoder sits beside the slab pins, the matcher beside the list pins, and
+the ingress, suppressor and egress along the north edge. Signals use M1 to
+M6.
+
+Top
+~~~
+
+============================  ========================================  ==========
+Dimension                     Derivation                                Value (um)
+============================  ========================================  ==========
+width                         4 slices of 125, 3 channels of 8, margins  about 535
+height                        2 slices of 125, spine, margins           about 300
+spine height                  wires and the shared cells                about 40
+channel between slices        at most 12, planned                       8
+============================  ========================================  ==========
+
+Two rows of four slices are mirrored about the horizontal spine. The upper row
+is placed MX, so that its ports face south. Channels hold no standard cells,
+because rows narrower than 14 um get no taps. Peaks and AHB-Lite enter at the
+west end of the spine and detections leave at the east end.
+
+The spine height is set by its wires. Eight slices each send about 100 output
+bits to the east end, so about 830 horizontal signals run there, and the
+input bus adds about 160 more along the whole spine. M2, M4 and M6 give about
+64 horizontal tracks a micrometre together, so at half use the wires need
+about 26 um, and the spine's cells take the rest of 40 um. The first global
+route's congestion map confirms the figure. Signals use M1 to M7, and only M7
+crosses the slices. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. Its trunk runs north in the west margin
+on M7 to the spine, then along the spine on M6 as an H-tree to the die's
+centre and on to four tap points, one for each column. Each tap feeds the
+clock pins of the two slices in its column and the spine flops nearby. Trunk
+nets get a double-width, double-spacing rule. The longest trunk path is about
+620 um.
+
+The limits hold at SS with the 5% derate, so the budgets are derated figures.
+
+=================================  ===========================  ==========  ======
+Budget                             Top                          Slice       Limit
+=================================  ===========================  ==========  ======
+insertion delay, corner to flop    380 ps to the latest slice   180 ps      600 ps
+skew                               10 ps between slice pins     70 ps       80 ps in a slice, 100 ps across
+=================================  ===========================  ==========  ======
+
+The slice's port registers hang on one branch of its tree, and the top flops
+that talk to a slice hang on that column's tap. The top's own flops are
+balanced to the slice latency that the slice's timing views give.
+
+Power grid and IR drop
+----------------------
+
+Static IR drop is at most 3% of each rail, 18.9 mV at 0.63 V. The slice takes
+1.0% (6.3 mV) and the top 2.0% (12.6 mV), because their drops add. Bumps sit
+on a 50 um pitch for each rail, the VDD and VSS arrays offset by 25 um in x
+and y, over the whole outline, each feeding the M9 straps under a 20 um pad.
+
+The top's grid is an M9 and M8 mesh, M7 straps that drop onto the slices' M6
+pins, and a standard-cell grid in the spine. The slice's grid is M1 and M2
+rails with M5 and M6 straps, and the M6 straps are its power pins. Each SRAM
+counts 2 mW. Straps over the matcher and suppressor are added only as far as
+the drop map of the workload needs, because they take tracks that those units'
+timing needs.
+
+Timing budgets
+--------------
+
+All targets are at SS, 0.63 V, 100 C with a 5% derate, and hold is also met at
+FF. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+==================================  ==================================================
+Interface                           Budget
+==================================  ==================================================
+``s_axis_*``                        450 ps input and output delay on clk
+``m_axis_*``                        550 ps output and input delay on clk
+``ahb_*``                           1.1 ns on hclk
+other ports                         0.5 ns in ``func``, 3.0 ns in ``shift``
+slice ports                         550 ps for the top on each side, with a minimum delay for hold
+crossings and reset inputs          set_max_delay of at most 1.0 ns, no hold check
+==================================  ==================================================
+
+Every slice port is registered inside the slice. The slice's constraints give
+the top 550 ps of the period on each side, which leaves about 100 ps for skew
+and OCV between the two sides in flat timing. Cells are LVT and RVT. SLVT is
+used only where timing needs it and stays under 25% of the cells at each
+level.
+
+Latency
+-------
+
+The requirement is 26 cycles from peak in to detection out without
+contention. The worst case without contention is an isolated peak that
+fetches three rows and whose neighbourhood holds ``MATCH_WINDOW`` records that
+the store does not hold.
+
+=====================================================  ======
+Path                                                   Cycles
+=====================================================  ======
+``s_axis`` register and distributor                    2
+spine, one midpoint stage in one direction             1
+slice input register                                   1
+matcher: index, eight reads, read register, compare    14
+suppressor                                             2
+slice output register                                  1
+stitcher                                               1
+merger and ``m_axis`` register                         2
+total                                                  24
+=====================================================  ======
+
+Inputs reach columns 0 and 1 directly and columns 2 and 3 through the midpoint
+stage. Outputs of columns 0 and 1 pass the midpoint stage and those of columns
+2 and 3 go straight to the east end, so every column pays one stage.
+
+Verification
+------------
+
+The reference model (``tb/rdh_model_pkg.sv``) is a SystemVerilog package
+written from the Interface specification. The self-checking top-level
+testbench calls it, and the slice is tested where it stands in the top. The
+bench has at most twelve runs, each with a watchdog. The review findings and
+the run that covers each are listed in the design review table.
+
+Sign-off
+--------
+
+The installed ``signoff`` command signs off both levels in both modes, with
+the limits in ``signoff/rdh_slice.limits.toml`` and
+``signoff/rdh_top.limits.toml``. The project's own scripts cover the scan
+shift simulation, the four-state reset run, flat timing across the hierarchy,
+insertion delay, skew, utilisation, channel widths, the SLVT share, the worst
+drop per rail with its location, and the floorplan and scan targets in CI.
