@@ -1,0 +1,47 @@
+include = "signoff/rdh_slice.limits.toml"
+design = "designs/rdh_slice.json"
+
+[files]
+synth = "build/rdh_slice/1_synth.v"
+def = "build/rdh_slice/6_final.def"
+gds = "build/rdh_slice/6_final.gds"
+
+# the slice's port budgets: the top gets 550 ps of the period on each side of every slice port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdh_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdh_slice.sdc"]
+
+# the kit's models of these macros are missing or merge writes into the old word
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the four chains are stitched by location after global placement; the RTL ties scan_out low"
