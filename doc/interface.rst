@@ -189,13 +189,16 @@ Candidate list
 Each slice writes a record for each of its own peaks of the frame, in input
 order, and for each record-only peak from a neighbour slice. A peak at bin r
 of slice k is also sent as a record to slice k - 1 when r - 64k < Gr, and to
-slice k + 1 when 64k + 63 - r < Gr. A slice holds 256 records a frame: 8
-from the lower neighbour, 8 from the upper neighbour and 240 of its own.
+slice k + 1 when 64k + 63 - r < Gr. With W = ``MATCH_WINDOW`` (4 in this
+design), a slice holds 256 records a frame: W from the lower neighbour, W from
+the upper neighbour and 256 - 2W of its own.
 
-* An own peak whose bin is below that of the slice's previous own peak of the
+* An own peak whose bin is below that of the last own record written in the
   frame is processed but not written, and counts one order error.
-* An own peak beyond 240, or a neighbour record beyond 8 from that side, is
-  not written and counts one overflow error.
+* An own peak that is in order but finds its 256 - 2W own places taken, or a
+  neighbour record beyond W from that side, is not written and counts one
+  overflow error. An order error is counted in place of an overflow error.
+* Record-only peaks are not counted as peaks of the slice.
 
 The list positions of a frame are its lower neighbour records, then its own
 records, then its upper neighbour records, each in input order. For a peak at
@@ -223,7 +226,7 @@ Stitcher. An edge entry of boundary k (between slices k and k + 1) is a
 detection of slice k with r >= 64(k + 1) - Hr, or of slice k + 1 with
 r < 64(k + 1) + Hr. The stitcher takes the edge entries of each boundary in
 input order. An edge entry that the suppressor kept is dropped when one of
-the 16 edge entries of that boundary before it, in the same frame and from
+the 8 edge entries of that boundary before it, in the same frame and from
 the other slice, is within the gates and has a magnitude at least as large.
 Every edge entry enters the boundary's window, dropped or not.
 
@@ -238,16 +241,15 @@ Throughput and latency
 Slice rate. The peak decoder keeps the last three rows it fetched in the
 frame. A peak needs rows r - 1, r and r + 1, and f is the number of them not
 held, each fetched in one cycle, rows outside the image included. The
-candidate store holds up to 16 list positions [s_lo, s_hi), empty at each
+candidate store holds up to 2W list positions [s_lo, s_hi), empty at each
 frame start. For a peak with neighbourhood [p_lo, p_hi):
 
 * when s_lo <= p_lo <= s_hi, k = max(0, p_hi - s_hi), and afterwards
-  s_hi = max(s_hi, p_hi) and s_lo = max(s_lo, s_hi - 16);
+  s_hi = max(s_hi, p_hi) and s_lo = max(s_lo, s_hi - 2W);
 * otherwise k = p_hi - p_lo, and afterwards s_hi = p_hi and
-  s_lo = max(p_lo, p_hi - 16).
+  s_lo = max(p_lo, p_hi - 2W).
 
-A peak then takes cycles(p) = max(1 + f, ceil(n / 8), k) in the slice, where
-8 is ``MATCH_WINDOW``. A record-only peak, a frame start and a frame end each
+A peak then takes cycles(p) = max(1 + f, ceil(n / W), k) in the slice. A record-only peak, a frame start and a frame end each
 take one cycle. A burst of peaks into one idle slice, with
 ``m_axis_tready`` held high and the other slices idle, leaves its last
 detection at most 26 + sum of cycles(p) cycles after its first peak is taken.
@@ -257,20 +259,21 @@ most ``MATCH_WINDOW`` candidates. This holds when k <= 1, which is the case
 when each peak adds at most one record to the store, as in ordinary traffic.
 A list bank delivers one record a cycle, so a peak whose neighbourhood brings
 k fresh records takes k cycles. The worst case is a scene in which every peak
-needs 16 fresh records: 16 cycles a peak.
+needs 2W fresh records: 2W cycles a peak.
 
 Top rate. The top takes one beat a cycle and sends one beat a cycle, when no
 slice's input queue is full and ``m_axis_tready`` is high. Each slice queues
-16 beats that are not rows. ``s_axis_tready`` is low for one cycle before each
-frame's first beat, while the frame start is sent to the slices, and for one
-cycle after its last beat.
+16 beats that are not rows. ``s_axis_tready`` is low for the two cycles after
+each frame's last beat, while the frame end and the next frame start are sent
+to the slices.
 
 Latency. Without contention, a detection leaves at most 26 cycles after its
 peak is taken, counted from the cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are high to the cycle in which ``m_axis_tvalid`` and
 ``m_axis_tready`` are high. Without contention means that ``m_axis_tready``
-is high, the peak is the only peak in the top, and its frame's rows have all
-been taken.
+is high, the peak is the only peak in the top, its frame's rows have all been
+taken, and its neighbourhood holds at most W records. Each further fresh
+record adds one cycle.
 
 Frame overlap. Frame N starts in the slices only after the trailer of frame
 N - 2 has left, so ``s_axis_tready`` stays low before frame N's first beat
@@ -324,7 +327,9 @@ Where requests meet:
 * A register write and a commit in back-to-back transfers: the commit takes
   the written value.
 * Two commits in a row: the second is taken if COMMIT_BUSY had fallen before
-  it, and ignored otherwise.
+  it, and ignored otherwise. COMMIT_BUSY is also high during the transfer
+  that follows a fabric reset and during the transfer that a core reset
+  requests, and a commit written then is ignored.
 * A commit that arrives while a frame is under way applies from the next
   frame start, never inside a frame.
 
@@ -369,7 +374,7 @@ Slice ports
 -----------
 
 The slice is hardened and placed eight times. Every port is registered inside
-the slice. ``MATCH_WINDOW`` is 8 and is not overridden by the top.
+the slice. ``MATCH_WINDOW`` is 4 and is not overridden by the top.
 
 ==========================  =====  ===================================================
 Port                        Dir    Use
@@ -394,7 +399,8 @@ Port                        Dir    Use
 ==========================  =====  ===================================================
 
 A peak, a record, a frame start and a frame end each use one queue entry and
-one credit. The top starts with 16 credits for each slice. Rows need no
+one credit. The top starts with 16 credits for each slice. The slice returns
+exactly one detection entry for each own peak, kept or dropped. Rows need no
 credit, because they write the slab bank of their own frame, which no earlier
 frame still reads. The slice starts with 4 output credits.
 
@@ -403,8 +409,9 @@ Frame start fields (``in_data``): [0] chirp configuration, [15:8] s,
 [94:80] Hv, [111:96] frame number, [112] no candidates.
 
 Peak and record fields (``in_data``) are those of the input peak beat. For a
-peak near a slice edge, ``in_wait`` is the number of peaks of the frame sent
-to that neighbour before it. Frame end fields: [15:0] frame number.
+peak within Hr of a slice edge, ``in_wait`` is the number of own peaks of the
+frame (record copies not counted) sent to the neighbour across that edge
+before it. Frame end fields: [15:0] frame number.
 
 Detection fields (``out_data``): [12:0] refined range, [20:13] refined
 azimuth, [38:21] u, [54:39] m, [57:55] h, [58] resolved, [59] kept by the

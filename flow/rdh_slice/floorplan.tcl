@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+
+# scan flops
+swap_scan_flops scan_en
+
+# outline
+# the core holds the scan netlist's cells, 8% more for taps, the tree, hold
+# buffers and repair (the first placement grew by 4.4% to its repaired
+# state, taps aside), and the SRAMs, at the 52% utilization of a routed
+# slice; the die adds four rows and twenty sites of inset on every side so
+# that the north pins clear the row ends
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} { set sram_area [expr {$sram_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set inset_x 1.08
+set inset_y 1.08
+set side [expr {ceil(sqrt((1.08 * $cell_area + $sram_area) / 0.52) + 2 * $inset_x)}]
+puts [format "outline: %.0f um2 of cells and %.0f um2 of SRAM give a %.0f um square" $cell_area $sram_area $side]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $side $side] \
+  -core_area [list $inset_x $inset_y [expr {$side - $inset_x}] [expr {$side - $inset_y}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# memories
+# slab banks mirrored so that their pins face east into the decoder,
+# list banks unmirrored so that theirs face west into the matcher
+stack_macros fakeram7_64x256 west MY
+stack_macros fakeram_256x64 east R0
+
+# constraints
+# read after the swap so that exceptions land on the new pins
+read_constraints
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+# pins
+# every port faces the spine on the north edge: inputs over the west half
+# above the ingress, outputs over the east half above the egress, and the
+# clock at the middle
+lassign [core_box] core_llx core_lly core_urx core_ury
+set middle [expr {$side / 2}]
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  if {[get_property $port direction] eq "input"} { lappend inputs $name } else { lappend outputs $name }
+}
+# the clock pin sits on the M5 track nearest the middle, as deep as the others
+set clock_x [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$side - 0.042}]] -pin_size {0.024 0.084}
+set_io_pin_constraint -pin_names $inputs -region top:[expr {$core_llx + 2}]-[expr {$middle - 1}]
+set_io_pin_constraint -pin_names $outputs -region top:[expr {$middle + 1}]-[expr {$core_urx - 2}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+report_cell_kinds $::env(FLOW_BUILD)/2_floorplan.cells.rpt
+save_stage 2_floorplan

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(FLOW_BUILD)
+read_db $build/2_floorplan.odb
+read_constraints
+set_upper_layer_rc
+
+# global placement
+global_placement -timing_driven -density 0.6
+
+# scan chains
+# two chains for the core clock's flops and one for the fabric clock's
+stitch_scan_chains clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]}} *meta*
+stitch_scan_chains hclk {{scan_in[34] scan_out[34]}} *meta*
+global_connect
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.128
+save_stage 3_1_global
+write_verilog $build/3_1_global.v
+check_placed_design $build
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+save_stage 3_place
+write_verilog $build/3_place.v
+report_cell_kinds $build/3_place.cells.rpt

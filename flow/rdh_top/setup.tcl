@@ -1,0 +1,21 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/checks.tcl
+
+set design rdh_top
+read_kit {LVT RVT} {}
+
+# hardened slice: abstract and slow view of its trial tree
+set slice_build $::env(SLICE_BUILD)
+read_lef $slice_build/rdh_slice.lef
+read_liberty $slice_build/rdh_slice_SS.lib
+
+# the platform gives M8 and M9 no resistance, which the grid's drop
+# analysis needs; the figures are those of the extraction rules
+proc set_upper_layer_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

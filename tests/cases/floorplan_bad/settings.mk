@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
