@@ -37,7 +37,7 @@ SRAM_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/faker
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*
 
 .PHONY: all slice slice-synth slice-floorplan slice-place slice-timing slice-cts slice-repair slice-views \
-  top top-synth top-floorplan top-place top-timing top-cts top-repair ci-flow equivalence-slice ci clean-slice clean-top
+  top top-synth top-floorplan top-place top-timing top-cts top-repair ci-flow equivalence-slice check-floorplan check-floorplan-bad ci clean-slice clean-top
 
 all: slice top
 
@@ -62,7 +62,19 @@ top-repair: $(TOP)/4_1_repair.func.timing.rpt $(TOP)/4_1_repair.shift.timing.rpt
 # the slice through placement, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
 ci-flow: slice-place
-equivalence-slice: $(SLICE)/eqcheck/pass
+equivalence-slice: $(SLICE)/equivalence/pass
+
+# floorplan and scan targets on the CI flow's placement, and the same check
+# on inputs that break every target, which it must reject
+check-floorplan: $(SLICE)/3_place.odb
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/3_place.def --settings flow/rdh_slice/floorplan.tcl
+
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py --level slice --expect-failure \
+	  --def tests/cases/floorplan_bad/rdh_slice.def --settings tests/cases/floorplan_bad/settings.mk
+	python3 scripts/check_floorplan.py --level top --expect-failure \
+	  --def tests/cases/floorplan_bad_top/rdh_top.def --settings tests/cases/floorplan_bad_top/floorplan.tcl \
+	  --lef tests/cases/floorplan_bad_top/rdh_slice.lef
 
 ci:
 	scripts/ci.sh

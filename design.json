@@ -61,7 +61,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 20,
   "plusargs": [
    "+test=frames",
    "+test=dense",
@@ -74,7 +74,8 @@
    "+test=backpressure",
    "+test=workload",
    "+test=ahb"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/rdh_model_pkg.sv",

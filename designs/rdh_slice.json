@@ -49,7 +49,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 20,
   "instance": "dut.u_slice0",
   "plusargs": [
    "+test=frames",
@@ -63,7 +63,8 @@
    "+test=backpressure",
    "+test=workload",
    "+test=ahb"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/rdh_model_pkg.sv",

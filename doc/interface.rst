@@ -198,7 +198,9 @@ the upper neighbour and 256 - 2W of its own.
 * An own peak that is in order but finds its 256 - 2W own places taken, or a
   neighbour record beyond W from that side, is not written and counts one
   overflow error. An order error is counted in place of an overflow error.
-* Record-only peaks are not counted as peaks of the slice.
+* Record-only peaks are not counted as peaks of the slice. A peak near an
+  edge is sent to the neighbour as a record whether or not its own slice
+  writes it.
 
 The list positions of a frame are its lower neighbour records, then its own
 records, then its upper neighbour records, each in input order. For a peak at
@@ -225,10 +227,11 @@ large. Every detection enters the window, dropped or not.
 Stitcher. An edge entry of boundary k (between slices k and k + 1) is a
 detection of slice k with r >= 64(k + 1) - Hr, or of slice k + 1 with
 r < 64(k + 1) + Hr. The stitcher takes the edge entries of each boundary in
-input order. An edge entry that the suppressor kept is dropped when one of
-the 8 edge entries of that boundary before it, in the same frame and from
-the other slice, is within the gates and has a magnitude at least as large.
-Every edge entry enters the boundary's window, dropped or not.
+input order. The boundary's window holds its last 8 edge entries,
+from both slices, dropped or not. An edge entry that the suppressor kept is
+dropped when an entry of the window from the other slice and the same frame
+is within the gates and has a magnitude at least as large. The entry then
+enters the window.
 
 Both rules depend only on input order, so the output does not depend on
 timing or backpressure. With all peaks in one slice, the two rules give the
@@ -258,8 +261,9 @@ The requirements ask for one peak a cycle while the neighbourhood holds at
 most ``MATCH_WINDOW`` candidates. This holds when k <= 1, which is the case
 when each peak adds at most one record to the store, as in ordinary traffic.
 A list bank delivers one record a cycle, so a peak whose neighbourhood brings
-k fresh records takes k cycles. The worst case is a scene in which every peak
-needs 2W fresh records: 2W cycles a peak.
+k fresh records takes k cycles. A neighbourhood of more than 2W records does
+not fit the store, so it is read afresh for every peak and k = n. A scene in
+which every peak needs its whole neighbourhood afresh takes n cycles a peak.
 
 Top rate. The top takes one beat a cycle and sends one beat a cycle, when no
 slice's input queue is full and ``m_axis_tready`` is high. Each slice queues
@@ -332,6 +336,7 @@ Where requests meet:
   requests, and a commit written then is ignored.
 * A commit that arrives while a frame is under way applies from the next
   frame start, never inside a frame.
+* Bits of a register that the table does not list read 0.
 
 Resets
 ------
@@ -346,8 +351,8 @@ Core reset (``rst_n`` low, ``hresetn`` high):
   asserts, and stays low while it is asserted. Beats taken in the two cycles
   between the pin's fall and that cycle are lost with their frame.
 * The datapath is flushed: frames under way are dropped, ``m_axis_tvalid``
-  falls and a beat under way is abandoned, and no trailer is sent for the
-  dropped frames.
+  falls within 6 cycles of the pin's fall and a beat under way is abandoned,
+  and no trailer is sent for the dropped frames.
 * After the synchronised reset ends, the core requests the committed set from
   the register file and keeps ``s_axis_tready`` low until it has arrived. The
   first beat taken then starts frame 0, which has no candidates.
@@ -357,7 +362,9 @@ Core reset (``rst_n`` low, ``hresetn`` high):
 Fabric reset (``hresetn`` low, ``rst_n`` high):
 
 * The registers return to their reset values, and the register file commits
-  them to the core as soon as the synchronised reset ends.
+  them to the core as soon as the synchronised reset ends. That commit carries
+  the reset values. A write held across the end of the reset changes only its
+  register and reaches the core with the next commit.
 * The core goes on. A frame under way finishes with the set it took at its
   start, and the default set applies from the next frame that starts after
   the commit arrives.

@@ -1,0 +1,1561 @@
+module rdh_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rdh_model_pkg::*;
+  import rdh_tb_stimulus_pkg::*;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [1:0] user;
+    bit last;
+    int id;
+    int seq;
+    bit first;
+  } beat_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  real period_ns = 1.0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  // ports
+  logic [127:0] s_axis_tdata = '0;
+  logic [1:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [1:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [34:0] scan_in = '0;
+  logic [34:0] scan_out;
+
+  // a single slave, so the bus ready is its own ready
+  assign ahb_hready = ahb_hreadyout;
+
+  rdh_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // fabric clock at 400 MHz, offset so that its edges drift against the core clock
+  initial begin
+    #0.37;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
+  // run state
+  rdh_model model;
+  expect_c exp_q[$];
+  expect_c by_id[int];
+  beat_t in_q[$];
+  beat_t deferred[$];
+  config_t core_set;
+  config_t reg_set;
+  string test_name;
+  int errors = 0;
+  int seed = 1;
+  longint watchdog_cycles = 200000;
+  int valid_gap_pct = 0;
+  int ready_low_pct = 0;
+  bit hold_ready_low = 0;
+  bit checking = 0;
+  bit core_reset_window = 0;
+  longint reset_fall_cycle = 0;
+  longint reset_rise_cycle = -1000;
+  bit fabric_reset_window = 0;
+  longint fabric_fall_hcycle = 0;
+  bit clk_reset_acted = 0;
+  bit hclk_reset_acted = 0;
+  int latency_worst = -1;
+
+  // inputs change this long after the rising edge, because a flop on a gated clock could
+  // otherwise take a value driven at that same edge in the simulator
+  localparam real DRIVE_DELAY = 0.1;
+
+  // m_axis_tvalid has no fixed cycle in which it falls after rst_n falls, so a beat of a
+  // dropped frame may still leave within this many cycles
+  localparam int RESET_SETTLE = 6;
+  int trailers_seen = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("%0t ERROR cycle %0d: %s", $time, cycle, message);
+    end
+  endfunction
+
+  // stream input driver
+  beat_t current;
+  bit presenting = 0;
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = s_axis_tvalid && s_axis_tready;
+    if (core_reset_window) begin
+      if (taken && cycle - reset_fall_cycle >= 2) begin
+        fail($sformatf("s_axis beat taken %0d cycles into a core reset", cycle - reset_fall_cycle));
+      end
+      if (taken) begin
+        presenting = 0;
+      end
+      if (!presenting && in_q.size() > 0) begin
+        current = in_q.pop_front();
+        presenting = 1;
+      end
+      s_axis_tvalid <= #(DRIVE_DELAY) 1'b1;
+      if (presenting) begin
+        s_axis_tdata <= #(DRIVE_DELAY) current.data;
+        s_axis_tuser <= #(DRIVE_DELAY) current.user;
+        s_axis_tlast <= #(DRIVE_DELAY) current.last;
+      end else begin
+        s_axis_tdata <= #(DRIVE_DELAY) {$urandom, $urandom, $urandom, $urandom};
+        s_axis_tuser <= #(DRIVE_DELAY) 2'($urandom);
+        s_axis_tlast <= #(DRIVE_DELAY) 1'($urandom);
+      end
+    end else begin
+      if (taken) begin
+        if (!presenting) begin
+          fail("s_axis beat taken while the bench offered no frame data");
+        end else if (cycle - reset_rise_cycle <= 16) begin
+          fail($sformatf("s_axis beat taken %0d cycles after the core reset pin rose", cycle - reset_rise_cycle));
+          beat_taken(current);
+        end else begin
+          beat_taken(current);
+        end
+        presenting = 0;
+      end
+      if (!presenting && in_q.size() > 0 && int'($urandom_range(99, 0)) >= valid_gap_pct) begin
+        current = in_q.pop_front();
+        presenting = 1;
+        if (current.seq == 0) begin
+          by_id[current.id].first_peak_offered = cycle;
+        end
+      end
+      s_axis_tvalid <= #(DRIVE_DELAY) presenting;
+      s_axis_tdata <= #(DRIVE_DELAY) current.data;
+      s_axis_tuser <= #(DRIVE_DELAY) current.user;
+      s_axis_tlast <= #(DRIVE_DELAY) current.last;
+    end
+  end
+
+  function automatic void beat_taken(beat_t b);
+    expect_c e;
+    e = by_id[b.id];
+    if (b.first) begin
+      e.first_taken = cycle;
+    end
+    if (b.seq >= 0) begin
+      e.taken_cycle[b.seq] = cycle;
+      e.last_peak_taken = cycle;
+    end
+    e.last_taken = cycle;
+    e.beats_taken++;
+  endfunction
+
+  // output monitor and scoreboard
+  always @(posedge clk) begin
+    if (checking && m_axis_tvalid && m_axis_tready) begin
+      check_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+    end
+    if (core_reset_window && cycle - reset_fall_cycle >= RESET_SETTLE && m_axis_tvalid) begin
+      fail($sformatf("m_axis_tvalid high %0d cycles after rst_n fell", cycle - reset_fall_cycle + 1));
+    end
+    m_axis_tready <= #(DRIVE_DELAY) !hold_ready_low && int'($urandom_range(99, 0)) >= ready_low_pct;
+  end
+
+  function automatic void check_output(logic [127:0] data, logic [1:0] user, logic last);
+    expect_c e;
+    if (exp_q.size() == 0) begin
+      fail($sformatf("output beat with no frame expected: user %b %s", user,
+                     user[0] ? describe_trailer(data) : describe_detection(data)));
+      return;
+    end
+    e = exp_q[0];
+    if (user[1] !== e.chirp) begin
+      fail($sformatf("frame %0d: m_axis_tuser[1] is %b, chirp is %0d", e.number, user[1], e.chirp));
+    end
+    if (user[0] === 1'b0) begin
+      int seq;
+      int k;
+      int position;
+      if (last !== 1'b0) begin
+        fail($sformatf("frame %0d: m_axis_tlast high on a detection", e.number));
+      end
+      if (data[127:112] !== 16'(e.number)) begin
+        fail($sformatf("detection of frame %0d while frame %0d is open (%0d detections outstanding): %s",
+                       data[127:112], e.number, e.outstanding(), describe_detection(data)));
+        return;
+      end
+      seq = int'(data[107:96]);
+      if (seq >= e.peak_count) begin
+        fail($sformatf("frame %0d: detection with sequence %0d beyond the frame's %0d peaks", e.number, seq,
+                       e.peak_count));
+        return;
+      end
+      k = e.slice_of[seq];
+      position = -1;
+      for (int j = 0; j < e.det_seq[k].size(); j++) begin
+        if (e.det_seq[k][j] == seq) begin
+          position = j;
+        end
+      end
+      if (position < 0) begin
+        fail($sformatf("frame %0d slice %0d: detection of peak %0d, which the model %s: %s", e.number, k, seq,
+                       e.kept[seq] ? "already saw" : "drops", describe_detection(data)));
+        return;
+      end
+      if (position != 0) begin
+        fail($sformatf("frame %0d slice %0d: detection of peak %0d overtakes %0d earlier detections", e.number, k,
+                       seq, position));
+      end
+      if (data !== e.det_q[k][position]) begin
+        fail($sformatf("frame %0d peak %0d: got %s, expected %s", e.number, seq, describe_detection(data),
+                       describe_detection(e.det_q[k][position])));
+      end
+      e.det_q[k].delete(position);
+      e.det_seq[k].delete(position);
+      e.out_cycle[seq] = cycle;
+      if (e.first_out < 0) begin
+        e.first_out = cycle;
+      end
+      e.last_out = cycle;
+    end else begin
+      if (last !== 1'b1) begin
+        fail($sformatf("frame %0d: m_axis_tlast low on the trailer", e.number));
+      end
+      if (e.outstanding() > 0 && !e.droppable) begin
+        fail($sformatf("frame %0d: trailer with %0d detections still missing", e.number, e.outstanding()));
+      end
+      if (data !== e.trailer) begin
+        fail($sformatf("frame %0d: trailer %s, expected %s", e.number, describe_trailer(data),
+                       describe_trailer(e.trailer)));
+      end
+      e.trailer_cycle = cycle;
+      trailers_seen++;
+      $display("FRAME %0d chirp %0d: %0d peaks, %0d detections, %0d dropped, %0d resolved, trailer at cycle %0d",
+               e.number, e.chirp, e.peak_count, e.detections, e.dropped, e.resolved_count, cycle);
+      void'(exp_q.pop_front());
+    end
+  endfunction
+
+  // reset monitors
+  always @(posedge clk) begin
+    if (!rst_n && cycle - reset_fall_cycle >= 8) begin
+      clk_reset_acted <= 1'b1;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn && hcycle - fabric_fall_hcycle >= 8) begin
+      hclk_reset_acted <= 1'b1;
+    end
+    if (fabric_reset_window && hcycle - fabric_fall_hcycle >= 3 && ahb_hreadyout !== 1'b1) begin
+      fail("ahb_hreadyout low during a fabric reset");
+    end
+    if (hclk_reset_acted && ahb_hresp !== 1'b0) begin
+      fail("ahb_hresp is not OKAY");
+    end
+  end
+
+  // no control output is unknown once reset has acted (four-state runs)
+  always @(posedge clk) begin
+    if (clk_reset_acted) begin
+      assert (!$isunknown({s_axis_tready, m_axis_tvalid}))
+      else $error("unknown s_axis_tready or m_axis_tvalid after reset");
+      assert (!m_axis_tvalid || !$isunknown({m_axis_tlast, m_axis_tuser}))
+      else $error("unknown m_axis_tlast or m_axis_tuser on a valid beat");
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hclk_reset_acted) begin
+      assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
+      else $error("unknown ahb_hreadyout or ahb_hresp after reset");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL %s: watchdog after %0d cycles, %0d frames open, %0d beats queued", test_name, cycle,
+               exp_q.size(), in_q.size());
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // frame traffic
+  function automatic beat_t make_beat(expect_c e, logic [127:0] data, bit peak, int seq, bit first, bit noise,
+                                      bit chirp);
+    beat_t b;
+    b.data = data;
+    b.user[0] = peak;
+    b.user[1] = (noise && !first) ? 1'($urandom) : chirp;
+    b.last = 0;
+    b.id = e.id;
+    b.seq = seq;
+    b.first = first;
+    return b;
+  endfunction
+
+  // model the frame with the set the core holds and queue its beats; peaks beyond
+  // peaks_now wait in the deferred queue
+  function automatic expect_c send_frame(frame_c f, int peaks_now = -1);
+    expect_c e;
+    beat_t beats[$];
+    logic [127:0] data;
+    e = model.process(f, core_set);
+    exp_q.push_back(e);
+    by_id[e.id] = e;
+    for (int i = 0; i < f.rows_before; i++) begin
+      data = (i < ROW_BEATS) ? f.row_beat(i) : {$urandom, $urandom, $urandom, $urandom};
+      beats.push_back(make_beat(e, data, 0, -1, i == 0, f.noise, f.chirp));
+    end
+    foreach (f.peaks[j]) begin
+      data = peak_beat(f.peaks[j]);
+      if (f.noise) begin
+        data[11:9] = 3'($urandom);
+        data[31:23] = 9'($urandom);
+        data[127:48] = {$urandom, $urandom, 16'($urandom)};
+      end
+      beats.push_back(make_beat(e, data, 1, j, beats.size() == 0, f.noise, f.chirp));
+    end
+    for (int i = 0; i < f.rows_after; i++) begin
+      beats.push_back(make_beat(e, {$urandom, $urandom, $urandom, $urandom}, 0, -1, beats.size() == 0, f.noise,
+                                f.chirp));
+    end
+    beats[beats.size()-1].last = 1;
+    e.beats_total = beats.size();
+    foreach (beats[i]) begin
+      if (peaks_now >= 0 && beats[i].seq >= peaks_now) begin
+        deferred.push_back(beats[i]);
+      end else begin
+        in_q.push_back(beats[i]);
+      end
+    end
+    return e;
+  endfunction
+
+  function automatic void release_beats(int count);
+    for (int i = 0; i < count && deferred.size() > 0; i++) begin
+      in_q.push_back(deferred.pop_front());
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_input_drained(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (in_q.size() > 0 || presenting) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("input stalls with %0d beats queued", in_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(expect_c e, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (e.beats_taken < e.beats_total) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("frame %0d: %0d of %0d beats taken", e.number, e.beats_taken, e.beats_total));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_peak_taken(expect_c e, int seq, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (e.taken_cycle[seq] < 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("frame %0d: peak %0d never taken", e.number, seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (in_q.size() > 0 || presenting || exp_q.size() > 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("output stalls: %0d frames open, first frame %0d with %0d detections outstanding",
+                       exp_q.size(), exp_q.size() ? exp_q[0].number : -1,
+                       exp_q.size() ? exp_q[0].outstanding() : 0));
+        return;
+      end
+    end
+  endtask
+
+  // ahb-lite master; the bus is sampled at the falling edge before each rising edge, because a
+  // task resumed by a rising edge may already see that edge's register updates in the simulator
+  task automatic ahb_edge(output logic ready, output logic [31:0] rdata);
+    @(negedge hclk);
+    ready = ahb_hready;
+    rdata = ahb_hrdata;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            input bit now = 0, input logic [2:0] size = 3'd2);
+    int waited;
+    logic ready;
+    if (!now) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_haddr <= address;
+    ahb_hsize <= size;
+    waited = 0;
+    do begin
+      ahb_edge(ready, rdata);
+      waited++;
+    end while (ready !== 1'b1 && waited < 200);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write ? wdata : 32'($urandom);
+    do begin
+      ahb_edge(ready, rdata);
+      waited++;
+    end while (ready !== 1'b1 && waited < 200);
+    if (waited >= 200) begin
+      fail($sformatf("ahb transfer to %h never completes", address));
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] ignored;
+    ahb_access(1, address, wdata, ignored);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] rdata);
+    ahb_access(0, address, '0, rdata);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic write_config(config_t c);
+    ahb_write(ADDR_SCALE_A, 32'(c.scale_a));
+    ahb_write(ADDR_SPAN_A, 32'(c.span_a));
+    ahb_write(ADDR_SCALE_B, 32'(c.scale_b));
+    ahb_write(ADDR_SPAN_B, 32'(c.span_b));
+    ahb_write(ADDR_MATCH_GATE, gate_word(c.gr, c.ga, c.gv));
+    ahb_write(ADDR_SUPP_GATE, gate_word(c.hr, c.ha, c.hv));
+    reg_set = c;
+  endtask
+
+  task automatic wait_commit_idle();
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail("COMMIT_BUSY never falls");
+  endtask
+
+  task automatic commit();
+    ahb_write(ADDR_CTRL, 32'h1);
+    wait_commit_idle();
+    core_set = reg_set;
+  endtask
+
+  task automatic commit_config(config_t c);
+    write_config(c);
+    commit();
+  endtask
+
+  task automatic check_config_registers(config_t c);
+    ahb_expect(ADDR_SCALE_A, 32'(c.scale_a), 32'hFF);
+    ahb_expect(ADDR_SPAN_A, 32'(c.span_a), 32'h7FFF);
+    ahb_expect(ADDR_SCALE_B, 32'(c.scale_b), 32'hFF);
+    ahb_expect(ADDR_SPAN_B, 32'(c.span_b), 32'h7FFF);
+    ahb_expect(ADDR_MATCH_GATE, gate_word(c.gr, c.ga, c.gv), 32'h7FFF_00F7);
+    ahb_expect(ADDR_SUPP_GATE, gate_word(c.hr, c.ha, c.hv), 32'h7FFF_00F7);
+  endtask
+
+  // counters after the traffic has settled; snapshots are at most about 20 hclk cycles old
+  task automatic check_status();
+    wait_idle();
+    repeat (80) @(posedge hclk);
+    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
+    ahb_expect(ADDR_FRAMES, 32'(model.total_frames % 65536), 32'hFFFF);
+    ahb_expect(ADDR_PEAKS, 32'(model.total_peaks % 65536), 32'hFFFF);
+    ahb_expect(ADDR_DETECTIONS, 32'(model.total_detections % 65536), 32'hFFFF);
+    ahb_expect(ADDR_DROPPED, 32'(model.total_dropped % 65536), 32'hFFFF);
+    ahb_expect(ADDR_ERR_ORDER, 32'(model.total_order % 65536), 32'hFFFF);
+    ahb_expect(ADDR_ERR_OVERFLOW, 32'(model.total_overflow % 65536), 32'hFFFF);
+    ahb_expect(ADDR_ERR_FORMAT, 32'(model.total_format % 65536), 32'hFFFF);
+  endtask
+
+  // core reset with beats offered throughout; frame 0 is offered from the cycle the pin rises
+  task automatic core_reset(int low_cycles, frame_c first_frame, output expect_c first_expect);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    core_reset_window = 1;
+    foreach (exp_q[i]) begin
+      exp_q[i].droppable = 1;
+    end
+    in_q.delete();
+    deferred.delete();
+    wait_cycles(imax(low_cycles - 1, RESET_SETTLE + 2));
+    exp_q.delete();
+    model.core_reset();
+    first_expect = send_frame(first_frame);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    core_reset_window = 0;
+  endtask
+
+  // the pulse variant releases the pin after low_cycles while the bench keeps checking
+  task automatic core_reset_pulse(int low_cycles, frame_c first_frame, output expect_c first_expect);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    core_reset_window = 1;
+    foreach (exp_q[i]) begin
+      exp_q[i].droppable = 1;
+    end
+    in_q.delete();
+    deferred.delete();
+    wait_cycles(low_cycles);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    wait_cycles(RESET_SETTLE + 2 - low_cycles);
+    exp_q.delete();
+    model.core_reset();
+    first_expect = send_frame(first_frame);
+    @(negedge clk);
+    core_reset_window = 0;
+  endtask
+
+  task automatic start_resets();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(24);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    checking = 1;
+    wait_commit_idle();
+  endtask
+
+  function automatic frame_c scene_frame(bit chirp, ref target_t targets[$], input int clutter, input config_t c);
+    frame_c f;
+    peak_t peaks[$];
+    f = random_frame(chirp);
+    foreach (targets[i]) begin
+      peaks.push_back(target_peak(targets[i], c, chirp));
+    end
+    for (int i = 0; i < clutter; i++) begin
+      peaks.push_back(clutter_peak(0, BINS - 1));
+    end
+    arrange(f, peaks, 0);
+    return f;
+  endfunction
+
+  function automatic void make_targets(ref target_t targets[$], input int count, input int speed);
+    targets.delete();
+    for (int i = 0; i < count; i++) begin
+      targets.push_back(random_target(1, BINS - 2, speed));
+    end
+  endfunction
+
+  // frames: ordinary traffic, both banks written twice, register reads
+  task automatic test_frames();
+    target_t targets[$];
+    bit chirps[8] = '{0, 1, 0, 1, 0, 0, 1, 0};
+    frame_c f;
+    ahb_expect(ADDR_ID, ID_VALUE);
+    check_config_registers(default_config());
+    make_targets(targets, 24, 3000);
+    for (int i = 0; i < 8; i++) begin
+      f = scene_frame(chirps[i], targets, (i == 3) ? 0 : 16, core_set);
+      if (i == 3) begin
+        f.peaks.delete();
+      end
+      f.noise = 1;
+      void'(send_frame(f));
+      move_targets(targets);
+    end
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_write(ADDR_ID, 32'h1234_5678);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_write(ADDR_FRAMES, 32'hFFFF);
+    ahb_expect(12'h00C, 0);
+    ahb_write(12'h028, 32'hFFFF_FFFF);
+    ahb_expect(12'h028, 0);
+    ahb_expect(12'h02C, 0);
+    ahb_expect(12'h04C, 0);
+    ahb_expect(12'h100, 0);
+    ahb_expect(12'hFFC, 0);
+    check_status();
+    check_config_registers(default_config());
+  endtask
+
+  // dense: neighbourhoods beyond MATCH_WINDOW and a frame of fresh neighbourhoods, timed against the rule
+  task automatic dense_burst(frame_c f);
+    expect_c e;
+    longint rule;
+    longint measured;
+    wait_idle();
+    wait_cycles(40);
+    e = send_frame(f);
+    wait_idle();
+    rule = LATENCY_LIMIT;
+    foreach (e.cycles[i]) begin
+      rule += e.cycles[i];
+    end
+    measured = e.last_out - e.taken_cycle[0];
+    $display("DENSE frame %0d: %0d peaks, mean neighbourhood %0.1f, fresh records %0d, measured %0d cycles, rule %0d (%0.2f and %0.2f cycles a peak)",
+             e.number, e.peak_count, mean(e.neighbourhood), sum(e.fresh), measured, rule,
+             real'(measured) / e.peak_count, real'(rule - LATENCY_LIMIT) / e.peak_count);
+    if (measured > rule) begin
+      fail($sformatf("frame %0d: burst takes %0d cycles, beyond 26 + sum of cycles(p) = %0d", e.number, measured,
+                     rule));
+    end
+  endtask
+
+  function automatic int sum(int values[]);
+    int total;
+    total = 0;
+    foreach (values[i]) begin
+      total += values[i];
+    end
+    return total;
+  endfunction
+
+  function automatic real mean(int values[]);
+    return values.size() ? real'(sum(values)) / values.size() : 0.0;
+  endfunction
+
+  function automatic frame_c slice_frame(bit chirp, int base, int first, int last, int step, int beams[],
+                                          int doppler, int magnitude);
+    frame_c f;
+    peak_t peaks[$];
+    f = random_frame(chirp);
+    for (int bin = first; bin <= last; bin += step) begin
+      foreach (beams[j]) begin
+        peaks.push_back(make_peak(base + bin, beams[j], doppler + j % 2, magnitude + bin));
+      end
+    end
+    arrange(f, peaks, 1);
+    return f;
+  endfunction
+
+  task automatic test_dense();
+    config_t c;
+    c = default_config();
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+
+    // slice 2: four records a bin, so each neighbourhood holds 20, more than the store
+    dense_burst(slice_frame(0, 128, 4, 43, 1, '{1, 5, 9, 13}, 10, 1000));
+    dense_burst(slice_frame(1, 128, 4, 43, 1, '{1, 5, 9, 13}, 11, 1100));
+
+    // slice 2 again: peaks five bins apart, so every neighbourhood is fresh
+    dense_burst(slice_frame(0, 128, 6, 41, 5, '{5}, 11, 2000));
+
+    // slice 7: two records a bin, ten in each neighbourhood, two of them fresh
+    dense_burst(slice_frame(1, 448, 4, 59, 1, '{7, 9}, -20, 3000));
+    dense_burst(slice_frame(0, 448, 4, 59, 1, '{8}, -22, 3100));
+  endtask
+
+  // latency: isolated peaks, each alone in the top, over the worst neighbourhoods
+  task automatic test_latency();
+    frame_c f;
+    peak_t peaks[$];
+    expect_c e;
+    f = random_frame(0);
+    for (int j = 0; j < 3; j++) begin
+      peaks.push_back(make_peak(0, 4, 12, 5000));
+      peaks.push_back(make_peak(1, 4, 12, 5000));
+    end
+    peaks.push_back(make_peak(2, 4, 12, 5000));
+    peaks.push_back(make_peak(2, 4, 12, 5000));
+    for (int j = 0; j < 4; j++) begin
+      peaks.push_back(make_peak(62, 6, -30, 4000));
+      peaks.push_back(make_peak(63, 6, -30, 4000));
+    end
+    for (int k = 2; k <= 6; k += 1) begin
+      int base;
+      int centre;
+      base = SLICE_BINS * k;
+      centre = (k == 3) ? 50 : (k == 6) ? 40 : 30;
+      if (k == 4) begin
+        continue;
+      end
+      if (k == 3) begin
+        for (int bin = 2; bin < 42; bin++) begin
+          peaks.push_back(make_peak(base + bin, 9, 3, 100 + bin));
+        end
+      end
+      if (k == 5) begin
+        for (int j = 0; j < 4; j++) begin
+          peaks.push_back(make_peak(base, 2, 40, 6000));
+          peaks.push_back(make_peak(base + 1, 2, 40, 6000));
+        end
+      end
+      peaks.push_back(make_peak(base + centre - 2, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre - 2, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre - 1, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre - 1, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre + 1, 8, -5, 3000));
+      peaks.push_back(make_peak(base + centre + 2, 8, -5, 3000));
+    end
+    for (int j = 0; j < 3; j++) begin
+      peaks.push_back(make_peak(509, 11, 60, 7000));
+      peaks.push_back(make_peak(510, 11, 60, 7000));
+    end
+    peaks.push_back(make_peak(511, 11, 60, 7000));
+    peaks.push_back(make_peak(511, 11, 60, 7000));
+    arrange(f, peaks, 1);
+    void'(send_frame(f));
+    wait_idle();
+
+    f = random_frame(1);
+    f.peaks.push_back(make_peak(0, 4, 11, 5000));
+    f.peaks.push_back(make_peak(64, 6, -27, 4000));
+    f.peaks.push_back(make_peak(158, 8, -4, 3000));
+    f.peaks.push_back(make_peak(242, 8, -4, 3000));
+    f.peaks.push_back(make_peak(319, 2, 36, 6000));
+    f.peaks.push_back(make_peak(350, 8, -4, 3000));
+    f.peaks.push_back(make_peak(394, 13, 0, 3000));
+    f.peaks.push_back(make_peak(424, 8, -4, 3000));
+    f.peaks.push_back(make_peak(511, 11, 53, 7000));
+    e = send_frame(f, 0);
+    wait_taken_rows(e);
+    foreach (f.peaks[i]) begin
+      int latency;
+      release_beats(1);
+      wait_peak_taken(e, i);
+      wait_output(e, i);
+      latency = int'(e.out_cycle[i] - e.taken_cycle[i]);
+      $display("LATENCY peak %0d bin %0d slice %0d: neighbourhood %0d, fresh %0d, rows %0d, %0d cycles", i,
+               f.peaks[i].r, e.slice_of[i], e.neighbourhood[i], e.fresh[i], e.fetched[i], latency);
+      if (e.out_cycle[i] >= 0) begin
+        latency_worst = imax(latency_worst, latency);
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("peak %0d: latency %0d cycles beyond %0d", i, latency, LATENCY_LIMIT));
+        end
+      end
+      wait_cycles(8);
+    end
+    wait_idle();
+    $display("FIGURE latency_cycles %0d", latency_worst);
+  endtask
+
+  task automatic wait_taken_rows(expect_c e);
+    wait_input_drained();
+    wait_cycles(4);
+    while (exp_q.size() > 0 && exp_q[0] != e) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_output(expect_c e, int seq, int limit = 400);
+    int waited;
+    waited = 0;
+    while (e.out_cycle[seq] < 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("frame %0d: no detection for isolated peak %0d", e.number, seq));
+        return;
+      end
+    end
+  endtask
+
+  // edges: targets crossing every slice edge, equal detections and the C/A/B case at boundaries
+  task automatic test_edges();
+    frame_c f;
+    peak_t peaks[$];
+    expect_c equal;
+    expect_c shifted;
+    int up_u[SLICES];
+    int down_u[SLICES];
+    for (int k = 1; k < SLICES; k++) begin
+      up_u[k] = random_in(-4000, 4000);
+      down_u[k] = random_in(-4000, 4000);
+    end
+    for (int i = 0; i < 4; i++) begin
+      target_t t;
+      f = random_frame(i[0]);
+      peaks.delete();
+      for (int k = 1; k < SLICES; k++) begin
+        t.r = SLICE_BINS * k - 1 + i[0];
+        t.a = 3;
+        t.u = up_u[k];
+        t.m = 9000 + k;
+        peaks.push_back(target_peak(t, core_set, i[0]));
+        t.r = SLICE_BINS * k - i[0];
+        t.a = 11;
+        t.u = down_u[k];
+        t.m = 8000 + k;
+        peaks.push_back(target_peak(t, core_set, i[0]));
+      end
+      arrange(f, peaks, 0);
+      void'(send_frame(f));
+    end
+    f = random_frame(0);
+    peaks.delete();
+    for (int i = 0; i < 20; i++) begin
+      peaks.push_back(clutter_peak(140, 250));
+    end
+    arrange(f, peaks, 0);
+    void'(send_frame(f));
+    f = random_frame(1);
+    f.peaks.push_back(make_peak(62, 2, 20, 5000));
+    f.peaks.push_back(make_peak(63, 2, 20, 5000));
+    f.peaks.push_back(make_peak(64, 2, 20, 5000));
+    f.peaks.push_back(make_peak(63, 10, -17, 100));
+    f.peaks.push_back(make_peak(64, 10, -17, 90));
+    f.peaks.push_back(make_peak(66, 10, -17, 80));
+    f.peaks.push_back(make_peak(318, 5, 7, 7000));
+    f.peaks.push_back(make_peak(319, 5, 7, 7000));
+    f.peaks.push_back(make_peak(320, 5, 7, 7000));
+    equal = send_frame(f);
+    f = random_frame(0);
+    f.peaks.push_back(make_peak(73, 10, -17, 100));
+    f.peaks.push_back(make_peak(74, 10, -17, 90));
+    f.peaks.push_back(make_peak(76, 10, -17, 80));
+    shifted = send_frame(f);
+    wait_idle();
+    expect_kept(equal, '{1, 0, 0, 1, 0, 0, 1, 0, 0});
+    expect_kept(shifted, '{1, 0, 0});
+  endtask
+
+  // stated outcomes held against the model itself
+  function automatic void expect_kept(expect_c e, bit kept[]);
+    foreach (kept[i]) begin
+      if (e.kept[i] != kept[i]) begin
+        fail($sformatf("model: frame %0d peak %0d kept is %0d, expected %0d", e.number, i, e.kept[i],
+                       kept[i]));
+      end
+    end
+  endfunction
+
+  // commit: span changes between frames, a commit behind held output, an in-flight frame, a 5:4 span pair
+  task automatic test_commit();
+    target_t targets[$];
+    frame_c f;
+    expect_c e;
+    config_t c;
+    make_targets(targets, 20, 6000);
+    c = core_set;
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 6, c)));
+      move_targets(targets);
+    end
+    wait_input_drained();
+    c.span_b = 3000;
+    commit_config(c);
+    for (int i = 2; i < 4; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 6, c)));
+      move_targets(targets);
+    end
+    wait_input_drained();
+
+    // frame 4 keeps its set although its output is held and the commit lands at its last peak
+    c.hr = 0;
+    c.hv = 10;
+    write_config(c);
+    f = scene_frame(0, targets, 6, core_set);
+    add_edge_pairs(f);
+    e = send_frame(f);
+    wait_peak_taken(e, 0);
+    hold_ready_low = 1;
+    wait_peak_taken(e, e.peak_count - 2);
+    ahb_write(ADDR_CTRL, 32'h1);
+    wait_commit_idle();
+    core_set = reg_set;
+    f = scene_frame(1, targets, 6, core_set);
+    add_edge_pairs(f);
+    void'(send_frame(f));
+    wait_cycles(300);
+    hold_ready_low = 0;
+    move_targets(targets);
+    for (int i = 6; i < 10; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 2, core_set)));
+      move_targets(targets);
+    end
+    void'(send_frame(scene_frame(0, targets, 6, core_set)));
+    move_targets(targets);
+
+    // frame 11 is in flight while the span of A changes
+    f = scene_frame(1, targets, 40, core_set);
+    e = send_frame(f);
+    move_targets(targets);
+    c = reg_set;
+    c.span_a = 2600;
+    write_config(c);
+    wait_peak_taken(e, 0);
+    ahb_write(ADDR_CTRL, 32'h1);
+    wait_commit_idle();
+    core_set = reg_set;
+    for (int i = 12; i < 14; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 6, core_set)));
+      move_targets(targets);
+    end
+    wait_input_drained();
+
+    // spans 5:4, where hypotheses -2 and +2 meet
+    c = reg_set;
+    c.scale_a = 20;
+    c.span_a = 2560;
+    c.scale_b = 16;
+    c.span_b = 2048;
+    commit_config(c);
+    foreach (targets[i]) begin
+      if (i % 2 == 0) begin
+        targets[i].u = (i % 4 == 0) ? 5200 + i : -5150 - i;
+      end
+    end
+    for (int i = 14; i < 17; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 4, core_set)));
+      move_targets(targets);
+    end
+  endtask
+
+  function automatic void add_edge_pairs(frame_c f);
+    peak_t peaks[$];
+    peaks = f.peaks;
+    f.peaks.delete();
+    peaks.push_back(make_peak(191, 7, 30, 3000));
+    peaks.push_back(make_peak(192, 7, 30, 3000));
+    peaks.push_back(make_peak(383, 12, -50, 3000));
+    peaks.push_back(make_peak(384, 12, -50, 3001));
+    arrange(f, peaks, 0);
+  endfunction
+
+  // core reset in mid-traffic after an odd and an even number of commits
+  task automatic test_core_reset();
+    target_t targets[$];
+    frame_c f;
+    expect_c e;
+    config_t c;
+    make_targets(targets, 16, 3000);
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 8, core_set)));
+      move_targets(targets);
+    end
+    c = core_set;
+    c.span_a = 2200;
+    c.gv = 90;
+    c.hr = 1;
+    commit_config(c);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    e = send_frame(scene_frame(1, targets, 60, core_set));
+    move_targets(targets);
+    wait_peak_taken(e, 30);
+    fork
+      begin
+        repeat (70) @(posedge hclk);
+        ahb_expect(ADDR_STATUS, 32'h0, 32'h2);
+      end
+      core_reset(240, scene_frame(0, targets, 8, core_set), e);
+    join
+    if (e.lost !== 1) begin
+      fail("model: first frame after reset lacks the lost flag");
+    end
+    move_targets(targets);
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    move_targets(targets);
+    check_status();
+
+    c.span_b = 2500;
+    c.ga = 2;
+    commit_config(c);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    e = send_frame(scene_frame(1, targets, 60, core_set));
+    move_targets(targets);
+    wait_peak_taken(e, 20);
+    core_reset_pulse(1, scene_frame(0, targets, 8, core_set), e);
+    move_targets(targets);
+    for (int i = 1; i < 3; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 8, core_set)));
+      move_targets(targets);
+    end
+    check_status();
+  endtask
+
+  // fabric reset in mid-traffic after an odd and an even number of commits
+  task automatic fabric_reset(logic [11:0] address, bit write, logic [31:0] value, logic [31:0] expected);
+    logic [31:0] rdata;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fabric_fall_hcycle = hcycle;
+    fabric_reset_window = 1;
+    repeat (12) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_reset_window = 0;
+    ahb_access(write, address, value, rdata, 1);
+    if (!write && rdata !== expected) begin
+      fail($sformatf("read of %h in the first cycle after the fabric reset gives %h, expected %h", address, rdata,
+                     expected));
+    end
+    reg_set = default_config();
+    if (write) begin
+      ahb_expect(address, value);
+      reg_set.span_b = int'(value);
+    end
+    repeat (100) @(posedge hclk);
+    wait_commit_idle();
+    core_set = default_config();
+  endtask
+
+  task automatic test_fabric_reset();
+    target_t targets[$];
+    expect_c e;
+    config_t c;
+    make_targets(targets, 16, 3000);
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 8, core_set)));
+      move_targets(targets);
+    end
+    wait_input_drained();
+    c = core_set;
+    c.span_b = 2600;
+    c.hr = 1;
+    c.gv = 100;
+    commit_config(c);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    e = send_frame(scene_frame(1, targets, 60, core_set));
+    move_targets(targets);
+    wait_peak_taken(e, 10);
+    fabric_reset(ADDR_SPAN_B, 1, 32'd2500, 0);
+    wait_taken(e);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    wait_input_drained();
+    commit();
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    move_targets(targets);
+    wait_input_drained();
+
+    c = reg_set;
+    c.scale_a = 15;
+    c.span_a = 2400;
+    c.ha = 3;
+    commit_config(c);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    e = send_frame(scene_frame(1, targets, 60, core_set));
+    move_targets(targets);
+    wait_peak_taken(e, 10);
+    fabric_reset(ADDR_MATCH_GATE, 0, 0, gate_word(2, 1, 64));
+    wait_taken(e);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    check_status();
+    check_config_registers(default_config());
+  endtask
+
+  // errors: order, list overflow and format errors, then frames that read the lists they left
+  task automatic test_errors();
+    frame_c f;
+    peak_t peaks[$];
+    expect_c probes;
+    config_t c;
+    c = default_config();
+    c.ga = 0;
+    commit_config(c);
+    f = random_frame(0);
+    peaks.push_back(make_peak(128 + 10, 6, 5, 900));
+    peaks.push_back(make_peak(128 + 20, 6, 5, 900));
+    peaks.push_back(make_peak(128 + 15, 6, 5, 900));
+    peaks.push_back(make_peak(128 + 25, 6, 5, 900));
+    peaks.push_back(make_peak(128 + 30, 6, 5, 900));
+    // slice 3 fills its 240 own records, the last eight at bin 252, and ten more overflow; slice
+    // 5 sends ten records to slice 4, of which two overflow; with the azimuth gate at 0 each
+    // probed record has a beam of its own
+    for (int j = 0; j < 232; j++) begin
+      peaks.push_back(make_peak(192 + 2 + (j * 54) / 232, j % 16, (j % 40) - 20, 500 + j));
+    end
+    for (int j = 0; j < 8; j++) begin
+      peaks.push_back(make_peak(252, j, -60 + 12 * j, 900 + j));
+    end
+    for (int j = 0; j < 10; j++) begin
+      peaks.push_back(make_peak(253 + j / 8, 8 + j % 8, -54 + 12 * j, 950 + j));
+    end
+    for (int j = 0; j < 10; j++) begin
+      peaks.push_back(make_peak(320 + j % 2, j, -60 + 12 * j, 700 + j));
+    end
+    // the out-of-order peak must stay third in its slice, so slice 2 goes in as written
+    f.peaks = peaks;
+    void'(send_frame(f));
+
+    // each probe matches one record by velocity, so it resolves exactly when that record was written
+    f = random_frame(1);
+    peaks.delete();
+    peaks.push_back(make_peak(128 + 16, 6, 4, 800));
+    peaks.push_back(make_peak(128 + 21, 6, 4, 800));
+    peaks.push_back(make_peak(128 + 26, 6, 4, 800));
+    for (int j = 0; j < 8; j++) begin
+      peaks.push_back(make_peak(252, j, doppler_of(16 * (-60 + 12 * j), core_set, 1), 600 + j));
+      peaks.push_back(make_peak(253, 8 + j, doppler_of(16 * (-54 + 12 * j), core_set, 1), 650 + j));
+    end
+    for (int j = 0; j < 10; j++) begin
+      peaks.push_back(make_peak(319, j, doppler_of(16 * (-60 + 12 * j), core_set, 1), 680 + j));
+    end
+    arrange(f, peaks, 0);
+    probes = send_frame(f);
+
+    f = random_frame(0);
+    f.rows_before = ROW_BEATS - 1;
+    peaks.delete();
+    for (int i = 0; i < 16; i++) begin
+      peaks.push_back(clutter_peak(1, 440));
+    end
+    arrange(f, peaks, 0);
+    void'(send_frame(f));
+
+    f = random_frame(1);
+    f.rows_before = ROW_BEATS + 2;
+    f.rows_after = 1;
+    peaks.delete();
+    peaks.push_back(make_peak(1, 3, 9, 4000));
+    peaks.push_back(make_peak(0, 6, 9, 4100));
+    for (int i = 0; i < 12; i++) begin
+      peaks.push_back(clutter_peak(64, 500));
+    end
+    arrange(f, peaks, 0);
+    void'(send_frame(f));
+
+    f = random_frame(0);
+    peaks.delete();
+    for (int i = 0; i < 16; i++) begin
+      peaks.push_back(clutter_peak(0, 511));
+    end
+    arrange(f, peaks, 0);
+    void'(send_frame(f));
+    check_status();
+    if (probes.resolved_count != 2 + 8 + 8) begin
+      fail($sformatf("model: %0d probes resolve, expected 18", probes.resolved_count));
+    end
+  endtask
+
+  // backpressure on both streams, output held across a frame edge
+  task automatic test_backpressure();
+    target_t targets[$];
+    frame_c f;
+    expect_c e;
+    peak_t peaks[$];
+    make_targets(targets, 20, 3000);
+    valid_gap_pct = 30;
+    ready_low_pct = 40;
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 12, core_set)));
+      move_targets(targets);
+    end
+    f = scene_frame(0, targets, 12, core_set);
+    move_targets(targets);
+    peaks = f.peaks;
+    foreach (peaks[i]) begin
+      if (peaks[i].r / SLICE_BINS == 3) begin
+        peaks[i].r = 192 + 20;
+      end
+    end
+    f.peaks.delete();
+    arrange(f, peaks, 0);
+    for (int j = 0; j < 12; j++) begin
+      f.peaks.push_back(make_peak(192 + 30 + j / 3, 1 + j % 4, 12, 2000 + j));
+    end
+    e = send_frame(f);
+
+    f = random_frame(1);
+    peaks.delete();
+    foreach (targets[i]) begin
+      if (targets[i].r / SLICE_BINS != 3) begin
+        peaks.push_back(target_peak(targets[i], core_set, 1));
+      end
+    end
+    arrange(f, peaks, 0);
+    f.peaks.push_front(make_peak(192 + 33, 4, doppler_of(12 * 16 + 5, core_set, 1), 2100));
+    void'(send_frame(f));
+    wait_peak_taken(e, e.peak_count - 3);
+    hold_ready_low = 1;
+    wait_cycles(1400);
+    hold_ready_low = 0;
+    for (int i = 4; i < 7; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 12, core_set)));
+      move_targets(targets);
+    end
+    wait_idle(40000);
+    valid_gap_pct = 0;
+    ready_low_pct = 0;
+    check_status();
+  endtask
+
+  // workload: full windows on toggling data in every slice, one peak a cycle at the top
+  task automatic test_workload();
+    config_t c;
+    frame_c f;
+    peak_t peaks[$];
+    expect_c frames[$];
+    longint peak_cycles;
+    longint peak_beats;
+    longint out_cycles;
+    longint out_beats;
+    longint window;
+    c = default_config();
+    c.gr = 7;
+    c.ga = 15;
+    c.gv = 32767;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    for (int i = 0; i < 6; i++) begin
+      f = toggle_frame(i[0], i[1]);
+      for (int j = 0; j < 24; j++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          bit odd;
+          odd = (j + k + i) % 2;
+          f.peaks.push_back(make_peak(SLICE_BINS * k + 9 + 2 * j, odd ? 5 : 10, odd ? 42 : -43,
+                                      odd ? 16'hAAAA : 16'h5555));
+        end
+      end
+      frames.push_back(send_frame(f));
+    end
+    wait_idle();
+    peak_cycles = 0;
+    peak_beats = 0;
+    out_cycles = 0;
+    out_beats = 0;
+    for (int i = 2; i < 6; i++) begin
+      peak_beats += frames[i].peak_count;
+      peak_cycles += frames[i].last_peak_taken - frames[i].first_peak_offered;
+      out_beats += frames[i].detections;
+      out_cycles += frames[i].last_out - frames[i].first_out + 1;
+      $display("WORKLOAD frame %0d: %0d peaks in %0d cycles, %0d detections in %0d cycles, trailer %0d cycles after the last detection",
+               frames[i].number, frames[i].peak_count, frames[i].last_peak_taken - frames[i].first_peak_offered,
+               frames[i].detections, frames[i].last_out - frames[i].first_out + 1,
+               frames[i].trailer_cycle - frames[i].last_out);
+    end
+    $display("FIGURE peak_rate_pct %0.1f", 100.0 * peak_beats / imax(1, peak_cycles));
+    $display("FIGURE detection_rate_pct %0.1f", 100.0 * out_beats / imax(1, out_cycles));
+    window = frames[5].last_taken - frames[2].first_taken + 1;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        longint slab;
+        longint list;
+        slab = 0;
+        list = 0;
+        for (int i = 2; i < 6; i++) begin
+          if (frames[i].number % 2 == bank) begin
+            slab += SLICE_BINS + frames[i].slab_reads[k];
+            list += frames[i].list_writes[k];
+          end else begin
+            list += frames[i].list_reads[k];
+          end
+        end
+        $display("ACCESS slice%0d_slab_bank%0d %0.1f", k, bank, 100.0 * slab / window);
+        $display("ACCESS slice%0d_list_bank%0d %0.1f", k, bank, 100.0 * list / window);
+      end
+    end
+  endtask
+
+  // ahb: access rules, back-to-back write and commit, commits that meet
+  task automatic test_ahb();
+    target_t targets[$];
+    config_t c;
+    logic [31:0] value;
+    make_targets(targets, 16, 3000);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
+    check_config_registers(default_config());
+    ahb_access(1, ADDR_SPAN_A, 32'd2100, value, 0, 3'd0);
+    ahb_expect(ADDR_SPAN_A, 32'd2100, 32'h7FFF);
+    idle_transfers(ADDR_SPAN_A, 32'd3333);
+    ahb_expect(ADDR_SPAN_A, 32'd2100, 32'h7FFF);
+    ahb_write(ADDR_SPAN_A, 32'd2048);
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
+    ahb_expect(ADDR_CTRL, 32'h0);
+
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    wait_input_drained();
+    ahb_pipelined('{ADDR_SPAN_B, ADDR_CTRL}, '{32'd2900, 32'h1});
+    wait_commit_idle();
+    reg_set.span_b = 2900;
+    core_set = reg_set;
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    move_targets(targets);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    wait_input_drained();
+
+    // the second commit follows two cycles behind the first, before any crossing can
+    // return, so it is ignored and the core keeps 3100
+    c = reg_set;
+    c.span_b = 3100;
+    write_config(c);
+    ahb_pipelined('{ADDR_CTRL, ADDR_SPAN_B, ADDR_CTRL}, '{32'h1, 32'd3400, 32'h1});
+    wait_commit_idle();
+    core_set = c;
+    reg_set.span_b = 3400;
+    ahb_expect(ADDR_SPAN_B, 32'd3400, 32'h7FFF);
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    move_targets(targets);
+    void'(send_frame(scene_frame(0, targets, 8, core_set)));
+    move_targets(targets);
+    wait_input_drained();
+    commit();
+    void'(send_frame(scene_frame(1, targets, 8, core_set)));
+    check_status();
+  endtask
+
+  task automatic idle_transfers(logic [11:0] address, logic [31:0] wdata);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b1;
+    ahb_haddr <= address;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hwdata <= wdata;
+    ahb_htrans <= 2'b01;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b10;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // writes in consecutive address phases, each data phase overlapping the next address phase
+  task automatic ahb_pipelined(logic [11:0] addresses[], logic [31:0] values[]);
+    int waited;
+    logic ready;
+    logic [31:0] ignored;
+    waited = 0;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    foreach (addresses[i]) begin
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b1;
+      ahb_haddr <= addresses[i];
+      if (i > 0) begin
+        ahb_hwdata <= values[i-1];
+      end
+      do begin
+        ahb_edge(ready, ignored);
+        waited++;
+      end while (ready !== 1'b1 && waited < 200);
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= values[values.size()-1];
+    do begin
+      ahb_edge(ready, ignored);
+      waited++;
+    end while (ready !== 1'b1 && waited < 200);
+    if (waited >= 200) begin
+      fail("pipelined ahb writes never complete");
+    end
+  endtask
+
+  // hand-worked cases, so a broken model cannot pass unnoticed
+  function automatic void model_self_check();
+    rdh_model m;
+    frame_c f;
+    expect_c e;
+    config_t c;
+    logic [127:0] expected;
+    int cmod_cases[5][3] = '{'{5, 4, 1}, '{6, 4, -2}, '{-3, 4, 1}, '{2, 5, 2}, '{3, 5, -2}};
+    int interpolation_cases[5][4] = '{'{100, 200, 150, 2}, '{150, 200, 100, -2}, '{0, 10, 100, 0},
+                                      '{0, 100, 99, 7}, '{10, 20, 29, 8}};
+    foreach (cmod_cases[i]) begin
+      if (cmod(cmod_cases[i][0], cmod_cases[i][1]) != cmod_cases[i][2]) begin
+        fail($sformatf("model: cmod(%0d, %0d) is %0d", cmod_cases[i][0], cmod_cases[i][1],
+                       cmod(cmod_cases[i][0], cmod_cases[i][1])));
+      end
+    end
+    foreach (interpolation_cases[i]) begin
+      if (interpolate(interpolation_cases[i][0], interpolation_cases[i][1], interpolation_cases[i][2]) !=
+          interpolation_cases[i][3]) begin
+        fail($sformatf("model: interpolation case %0d is wrong", i));
+      end
+    end
+
+    // spans 5:4: hypotheses -2 and +2 give residue 0, and the tie goes to -2
+    c = default_config();
+    c.scale_a = 20;
+    c.span_a = 2560;
+    c.scale_b = 16;
+    c.span_b = 2048;
+    m = new();
+    f = new(1);
+    f.peaks.push_back(make_peak(100, 3, -59, 500));
+    void'(m.process(f, c));
+    f = new(0);
+    f.image[100][3] = 40;
+    f.image[101][3] = 20;
+    f.image[100][4] = 10;
+    f.peaks.push_back(make_peak(100, 3, 4, 500));
+    e = m.process(f, c);
+    expected = '0;
+    expected[12:0] = 13'(1600 + 2);
+    expected[23:16] = 8'(48 + 1);
+    expected[55:32] = -24'sd5040;
+    expected[79:64] = 16'd500;
+    expected[82:80] = -3'sd2;
+    expected[83] = 1'b1;
+    expected[127:112] = 16'd1;
+    if (e.det_q[1].size() != 1 || e.det_q[1][0] !== expected) begin
+      fail($sformatf("model: 5:4 tie case gives %s", e.det_q[1].size() ? describe_detection(e.det_q[1][0]) : "none"));
+    end
+    if (e.trailer !== 128'h0001_0001_0001) begin
+      fail($sformatf("model: trailer %s", describe_trailer(e.trailer)));
+    end
+  endfunction
+
+  initial begin
+    model_self_check();
+    model = new();
+    core_set = default_config();
+    reg_set = default_config();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "frames";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+    start_resets();
+    case (test_name)
+      "frames": test_frames();
+      "dense": test_dense();
+      "latency": test_latency();
+      "edges": test_edges();
+      "commit": test_commit();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "workload": test_workload();
+      "ahb": test_ahb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    if (exp_q.size() > 0) begin
+      fail($sformatf("%0d frames never completed", exp_q.size()));
+    end
+    $display("%s: %0d frames checked in %0d cycles", test_name, trailers_seen, cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("bench failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
