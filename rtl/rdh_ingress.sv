@@ -285,7 +285,11 @@ module rdh_ingress (
     skid_peak <= s_axis_tuser[0];
   end
 
-  // frame counters
+  // frame counters, with one incrementer shared by the eight own counts
+  logic [11:0] owner_count_next;
+
+  assign owner_count_next = own_count[owner] + 12'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       row_index <= 11'd0;
@@ -302,7 +306,7 @@ module rdh_ingress (
     end else if (head_send) begin
       if (head_peak) begin
         peak_sequence <= peak_sequence + 12'd1;
-        own_count[owner] <= own_count[owner] + 12'd1;
+        own_count[owner] <= owner_count_next;
       end else if (!row_index[10]) begin
         row_index <= row_index + 11'd1;
       end

@@ -1,59 +1,62 @@
-module rdh_merger (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   scan_en,
-  input  logic [7:0]             entry_valid,
-  input  logic [7:0]             entry_kind,
-  input  logic [7:0][99:0]       entry_data,
-  output logic [7:0]             entry_credit,
-  input  logic                   start_valid,
-  input  logic                   start_parity,
-  input  logic                   start_chirp,
-  input  logic [2:0]             start_range,
-  input  logic [3:0]             start_beam,
-  input  logic [14:0]            start_velocity,
-  input  logic [15:0]            start_frame,
-  input  logic                   start_no_candidates,
-  output logic [6:0]             window_write,
-  output logic                   window_clear,
-  output logic [42:0]            window_entry,
-  input  logic [6:0][15:0]       window_valid,
-  input  logic [6:0][15:0][42:0] window_entries,
-  output logic [127:0]           m_axis_tdata,
-  output logic [1:0]             m_axis_tuser,
-  output logic                   m_axis_tlast,
-  output logic                   m_axis_tvalid,
-  input  logic                   m_axis_tready,
-  output logic [15:0]            frames,
-  output logic [15:0]            detections,
-  output logic [15:0]            dropped,
-  output logic [15:0]            order_errors,
-  output logic [15:0]            overflow_errors,
-  output logic                   trailer_sent
+module rdh_merger #(
+  parameter int WINDOW_DEPTH = 8
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
+  input  logic [7:0]                        entry_valid,
+  input  logic [7:0][94:0]                  entry_data,
+  output logic [7:0]                        entry_credit,
+  input  logic                              start_valid,
+  input  logic                              start_parity,
+  input  logic                              start_chirp,
+  input  logic [2:0]                        start_range,
+  input  logic [3:0]                        start_beam,
+  input  logic [14:0]                       start_velocity,
+  input  logic                              start_no_candidates,
+  output logic [6:0]                        window_write,
+  output logic                              window_clear,
+  output logic [42:0]                       window_entry,
+  input  logic [6:0][WINDOW_DEPTH-1:0]       window_valid,
+  input  logic [6:0][WINDOW_DEPTH-1:0][42:0] window_entries,
+  output logic [127:0]                      m_axis_tdata,
+  output logic [1:0]                        m_axis_tuser,
+  output logic                              m_axis_tlast,
+  output logic                              m_axis_tvalid,
+  input  logic                              m_axis_tready,
+  output logic [15:0]                       frames,
+  output logic [15:0]                       detections,
+  output logic [15:0]                       dropped,
+  output logic [15:0]                       order_errors,
+  output logic [15:0]                       overflow_errors,
+  output logic                              trailer_sent
 );
 
-  // head queues
+  // an entry holds detection bits 63:0, then beam, sequence number, wait count, lower edge,
+  // upper edge and the frame end flag; frame ends carry their error counts in bits 31:16
   logic [7:0]       head_valid;
-  logic [7:0]       head_kind;
-  logic [7:0][99:0] head_data;
+  logic [7:0][94:0] head_data;
+  logic [7:0]       head_load;
+  logic [7:0][94:0] load_data;
   logic [7:0]       dequeue;
 
   // output credits go back before the entries leave, so a queue holds more than the slice's four.
   // Slices in columns 0 and 1 get theirs from the midpoint, which learns of dequeues later.
   for (genvar k = 0; k < 8; k++) begin : gen_queue
     rdh_merger_queue #(
-      .DEPTH (k % 4 < 2 ? 8 : 6)
+      .DEPTH (k % 4 < 2 ? 7 : 5),
+      .WIDTH (95)
     ) u_queue (
       .clk        (clk),
       .reset      (reset),
       .scan_en    (scan_en),
       .write      (entry_valid[k]),
-      .write_kind (entry_kind[k]),
       .write_data (entry_data[k]),
       .read       (dequeue[k]),
       .head_valid (head_valid[k]),
-      .head_kind  (head_kind[k]),
-      .head_data  (head_data[k])
+      .head_data  (head_data[k]),
+      .head_load  (head_load[k]),
+      .load_data  (load_data[k])
     );
   end
 
@@ -63,7 +66,6 @@ module rdh_merger (
   logic [1:0][2:0]   set_range;
   logic [1:0][3:0]   set_beam;
   logic [1:0][14:0]  set_velocity;
-  logic [1:0][15:0]  set_frame;
   logic [1:0]        set_no_candidates;
 
   for (genvar p = 0; p < 2; p++) begin : gen_set
@@ -78,7 +80,6 @@ module rdh_merger (
     logic [2:0]  range_gate;
     logic [3:0]  beam_gate;
     logic [14:0] velocity_gate;
-    logic [15:0] frame;
     logic        no_candidates;
 
     always_ff @(posedge set_clk[p]) begin
@@ -86,7 +87,6 @@ module rdh_merger (
       range_gate <= start_range;
       beam_gate <= start_beam;
       velocity_gate <= start_velocity;
-      frame <= start_frame;
       no_candidates <= start_no_candidates;
     end
 
@@ -94,8 +94,19 @@ module rdh_merger (
     assign set_range[p] = range_gate;
     assign set_beam[p] = beam_gate;
     assign set_velocity[p] = velocity_gate;
-    assign set_frame[p] = frame;
     assign set_no_candidates[p] = no_candidates;
+  end
+
+  // frames leave one after the other, so the parity of the heads toggles with each trailer
+  logic merge_parity;
+  logic trailer_go;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_parity <= 1'b0;
+    end else if (trailer_go) begin
+      merge_parity <= !merge_parity;
+    end
   end
 
   // head state
@@ -105,40 +116,63 @@ module rdh_merger (
   logic [7:0]        lower_edge;
   logic [7:0]        upper_edge;
   logic [7:0]        discard;
-  logic [7:0]        wait_met;
+  logic [7:0]        neighbour_done;
+  logic [7:0]        wait_ok;
   logic [7:0]        want;
-  logic [11:0]       processed [8];
+  logic [7:0][11:0]  processed;
+  logic [7:0][11:0]  processed_now;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      is_detection[k] = head_valid[k] && !head_kind[k];
-      done[k] = head_valid[k] && head_kind[k];
+      is_detection[k] = head_valid[k] && !head_data[k][94];
+      done[k] = head_valid[k] && head_data[k][94];
       kept[k] = head_data[k][59];
-      lower_edge[k] = k != 0 && head_data[k][97];
-      upper_edge[k] = k != 7 && head_data[k][98];
+      lower_edge[k] = k != 0 && head_data[k][92];
+      upper_edge[k] = k != 7 && head_data[k][93];
       discard[k] = is_detection[k] && !kept[k] && !lower_edge[k] && !upper_edge[k];
+      processed_now[k] = trailer_go ? 12'd0 : processed[k];
     end
-    // an edge entry waits until the neighbour has passed every peak that entered before it
-    wait_met[0] = !upper_edge[0] || done[1] || processed[1] >= head_data[0][96:85];
-    for (int k = 1; k < 7; k++) begin
-      wait_met[k] = lower_edge[k] ? done[k - 1] || processed[k - 1] >= head_data[k][96:85] :
-                    upper_edge[k] ? done[k + 1] || processed[k + 1] >= head_data[k][96:85] : 1'b1;
-    end
-    wait_met[7] = !lower_edge[7] || done[6] || processed[6] >= head_data[7][96:85];
-    want = is_detection & ~discard & wait_met;
   end
+
+  // an edge entry waits until the neighbour has passed every peak that entered before it.
+  // The count compare is registered one cycle late, which is safe because the count only grows
+  // within a frame; a head loaded at the trailer compares against the cleared count.
+  for (genvar k = 0; k < 8; k++) begin : gen_wait
+    localparam int LOWER = k == 0 ? 0 : k - 1;
+    localparam int UPPER = k == 7 ? 7 : k + 1;
+
+    logic load_lower;
+    logic load_upper;
+    logic wait_load;
+    logic wait_hold;
+
+    assign load_lower = k != 0 && load_data[k][92];
+    assign load_upper = k != 7 && load_data[k][93];
+    assign wait_load = load_lower ? processed_now[LOWER] >= load_data[k][91:80] :
+                       load_upper ? processed_now[UPPER] >= load_data[k][91:80] : 1'b1;
+    assign wait_hold = lower_edge[k] ? processed[LOWER] >= head_data[k][91:80] :
+                       upper_edge[k] ? processed[UPPER] >= head_data[k][91:80] : 1'b1;
+    assign neighbour_done[k] = lower_edge[k] ? done[LOWER] : upper_edge[k] ? done[UPPER] : 1'b1;
+
+    always_ff @(posedge clk) begin
+      wait_ok[k] <= head_load[k] ? wait_load : wait_hold;
+    end
+  end
+
+  assign want = is_detection & ~discard & (wait_ok | neighbour_done);
 
   // round-robin pick of one entry a cycle, or the trailer once every slice is done
   logic        room;
-  logic        trailer_go;
   logic [7:0]  priority_mask;
   logic [7:0]  want_high;
   logic [7:0]  pick_source;
   logic [7:0]  grant;
   logic        select_valid;
-  logic [1:0]  output_count;
+  logic        judge_valid;
+  logic [2:0]  output_count;
 
-  assign room = {1'b0, output_count} + {2'd0, select_valid} <= 3'd2;
+  // a grant needs a slot for itself and for each beat still in the two stages behind it
+  assign room = {1'b0, output_count} + {3'd0, select_valid} + {3'd0, judge_valid} <= 4'd3;
   assign trailer_go = room && &done;
   assign want_high = want & priority_mask;
   assign pick_source = want_high != 8'd0 ? want_high : want;
@@ -175,7 +209,7 @@ module rdh_merger (
       end
     end else begin : gen_east
       rdh_merger_credit #(
-        .EARLY (2)
+        .EARLY (1)
       ) u_credit (
         .clk     (clk),
         .reset   (reset),
@@ -186,50 +220,65 @@ module rdh_merger (
     end
   end
 
-  // selected entry
-  logic [99:0] granted;
-  logic [6:0]  granted_window;
-  logic        granted_side;
+  // frame counts of the picked entries
+  logic [15:0] frame_peaks;
+  logic [3:0]  retired;
   logic [10:0] order_sum;
   logic [10:0] overflow_sum;
 
   always_comb begin
-    granted = 100'd0;
-    granted_window = 7'd0;
-    granted_side = 1'b0;
+    retired = {3'd0, grant != 8'd0};
     order_sum = 11'd0;
     overflow_sum = 11'd0;
     for (int k = 0; k < 8; k++) begin
-      if (grant[k]) begin
-        granted = granted | head_data[k];
-        granted_side = lower_edge[k];
-      end
+      retired = retired + {3'd0, discard[k]};
       order_sum = order_sum + {3'd0, head_data[k][23:16]};
       overflow_sum = overflow_sum + {3'd0, head_data[k][31:24]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || trailer_go) begin
+      frame_peaks <= 16'd0;
+    end else begin
+      frame_peaks <= frame_peaks + {12'd0, retired};
+    end
+  end
+
+  // selected entry; a trailer carries the frame's peak count in the magnitude field and its
+  // order and overflow error sums in the range and velocity fields
+  logic [79:0] granted;
+  logic [79:0] trailer_fields;
+  logic [6:0]  granted_window;
+  logic        granted_side;
+
+  always_comb begin
+    granted = 80'd0;
+    granted_side = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (grant[k]) begin
+        granted = granted | head_data[k][79:0];
+        granted_side = lower_edge[k];
+      end
     end
     // boundary k lies between slices k and k + 1
     for (int k = 0; k < 7; k++) begin
       granted_window[k] = grant[k] && upper_edge[k] || grant[k + 1] && lower_edge[k + 1];
     end
+    trailer_fields = 80'd0;
+    if (trailer_go) begin
+      trailer_fields[10:0] = order_sum;
+      trailer_fields[31:21] = overflow_sum;
+      trailer_fields[54:39] = frame_peaks;
+    end
   end
 
   logic        select_trailer;
   logic        select_clk;
-  logic [12:0] select_range;
-  logic [7:0]  select_azimuth;
-  logic [17:0] select_velocity;
-  logic [15:0] select_magnitude;
-  logic [2:0]  select_fold;
-  logic        select_resolved;
-  logic        select_kept;
-  logic [3:0]  select_bin;
-  logic [3:0]  select_beam;
-  logic [11:0] select_sequence;
+  logic [79:0] select_data;
   logic        select_parity;
   logic [6:0]  select_window;
   logic        select_side;
-  logic [10:0] select_order;
-  logic [10:0] select_overflow;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -249,31 +298,27 @@ module rdh_merger (
   );
 
   always_ff @(posedge select_clk) begin
-    select_range <= granted[12:0];
-    select_azimuth <= granted[20:13];
-    select_velocity <= granted[38:21];
-    select_magnitude <= granted[54:39];
-    select_fold <= granted[57:55];
-    select_resolved <= granted[58];
-    select_kept <= granted[59];
-    select_bin <= granted[63:60];
-    select_beam <= granted[72:69];
-    select_sequence <= granted[84:73];
-    select_parity <= trailer_go ? head_data[0][99] : granted[99];
+    select_data <= granted | trailer_fields;
+    select_parity <= merge_parity;
     select_window <= granted_window;
     select_side <= granted_side;
-    select_order <= order_sum;
-    select_overflow <= overflow_sum;
   end
 
   // judge against the boundary window; only entries of the other slice count
-  logic select_edge;
-  logic stitch_hit;
-  logic stitch_drop;
+  logic [3:0]              select_bin;
+  logic [3:0]              select_beam;
+  logic [17:0]             select_velocity;
+  logic [15:0]             select_magnitude;
+  logic [WINDOW_DEPTH-1:0] stitch_hit;
 
-  assign select_edge = select_window != 7'd0;
+  assign select_bin = select_data[63:60];
+  assign select_beam = select_data[67:64];
+  assign select_velocity = select_data[38:21];
+  assign select_magnitude = select_data[54:39];
 
-  rdh_merger_judge u_judge (
+  rdh_merger_judge #(
+    .DEPTH (WINDOW_DEPTH)
+  ) u_judge (
     .window_valid   (window_valid),
     .window_entries (window_entries),
     .boundary       (select_window),
@@ -288,42 +333,68 @@ module rdh_merger (
     .hit            (stitch_hit)
   );
 
-  assign stitch_drop = select_edge && select_kept && stitch_hit;
+  // the window takes every edge entry in the cycle it is judged, so the next entry of the
+  // boundary sees it; the compare results only steer the output and are reduced a stage later
   assign window_write = select_valid && !select_trailer ? select_window : 7'd0;
   assign window_clear = select_valid && select_trailer;
   assign window_entry = {select_side, select_bin, select_beam, select_velocity, select_magnitude};
 
-  // frame counts
-  logic        push_detection;
-  logic        push_trailer;
-  logic        frames_lost;
-  logic [15:0] frame_peaks;
-  logic [15:0] frame_detections;
-  logic [3:0]  retired;
-
-  assign push_detection = select_valid && !select_trailer && select_kept && !stitch_drop;
-  assign push_trailer = select_valid && select_trailer;
-
-  always_comb begin
-    retired = 4'd0;
-    for (int k = 0; k < 8; k++) begin
-      retired = retired + {3'd0, discard[k] || grant[k]};
-    end
-  end
+  // judged entry
+  logic                    judge_trailer;
+  logic                    judge_clk;
+  logic                    judge_edge;
+  logic [WINDOW_DEPTH-1:0] judge_hit;
+  logic                    judge_drop;
+  logic [71:0]             judge_data;
+  logic                    judge_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      frame_peaks <= 16'd0;
+      judge_valid <= 1'b0;
+      judge_trailer <= 1'b0;
+    end else begin
+      judge_valid <= select_valid;
+      judge_trailer <= select_trailer;
+    end
+  end
+
+  rdh_clock_gate u_judge_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .scan_en   (scan_en),
+    .gated_clk (judge_clk)
+  );
+
+  always_ff @(posedge judge_clk) begin
+    judge_edge <= select_window != 7'd0;
+    judge_hit <= stitch_hit;
+    judge_data <= {select_data[79:68], select_data[59:0]};
+    judge_parity <= select_parity;
+  end
+
+  // frame counts
+  logic        judge_kept;
+  logic [15:0] judge_peaks;
+  logic        push_detection;
+  logic        push_trailer;
+  logic        frames_lost;
+  logic [15:0] frame_detections;
+
+  assign judge_drop = judge_edge && judge_hit != '0;
+  assign judge_kept = judge_data[59];
+  assign judge_peaks = judge_data[54:39];
+  assign push_detection = judge_valid && !judge_trailer && judge_kept && !judge_drop;
+  assign push_trailer = judge_valid && judge_trailer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       frame_detections <= 16'd0;
       frames_lost <= 1'b1;
-    end else begin
-      frame_peaks <= (push_trailer ? 16'd0 : frame_peaks) + {12'd0, retired};
-      if (push_trailer) begin
-        frame_detections <= 16'd0;
-        frames_lost <= 1'b0;
-      end else if (push_detection) begin
-        frame_detections <= frame_detections + 16'd1;
-      end
+    end else if (push_trailer) begin
+      frame_detections <= 16'd0;
+      frames_lost <= 1'b0;
+    end else if (push_detection) begin
+      frame_detections <= frame_detections + 16'd1;
     end
   end
 
@@ -340,88 +411,86 @@ module rdh_merger (
       end
       if (push_trailer) begin
         frames <= frames + 16'd1;
-        dropped <= dropped + frame_peaks - frame_detections;
-        order_errors <= order_errors + {5'd0, select_order};
-        overflow_errors <= overflow_errors + {5'd0, select_overflow};
+        dropped <= dropped + judge_peaks - frame_detections;
+        order_errors <= order_errors + {5'd0, judge_data[10:0]};
+        overflow_errors <= overflow_errors + {5'd0, judge_data[31:21]};
       end
     end
   end
 
-  // bits 95:84 and 111:108 of a beat are always zero and are not stored
+  // bits 95:84 and 111:108 of a beat are always zero and are not stored, and the frame number
+  // of a detection comes from the count of trailers sent
   logic [83:0] beat_low;
   logic [11:0] beat_sequence;
-  logic [15:0] beat_frame;
   logic        beat_chirp;
 
   always_comb begin
     beat_low = 84'd0;
     beat_sequence = 12'd0;
-    beat_frame = 16'd0;
-    beat_chirp = set_chirp[select_parity];
-    if (select_trailer) begin
-      beat_low[15:0] = set_frame[select_parity];
-      beat_low[31:16] = frame_peaks;
+    beat_chirp = set_chirp[judge_parity];
+    if (judge_trailer) begin
+      beat_low[15:0] = frames;
+      beat_low[31:16] = judge_peaks;
       beat_low[47:32] = frame_detections;
-      beat_low[63:48] = frame_peaks - frame_detections;
+      beat_low[63:48] = judge_peaks - frame_detections;
       beat_low[64] = frames_lost;
-      beat_low[65] = set_chirp[select_parity];
-      beat_low[66] = set_no_candidates[select_parity];
+      beat_low[65] = set_chirp[judge_parity];
+      beat_low[66] = set_no_candidates[judge_parity];
     end else begin
-      beat_low[12:0] = select_range;
-      beat_low[23:16] = select_azimuth;
-      beat_low[55:32] = {{6{select_velocity[17]}}, select_velocity};
-      beat_low[79:64] = select_magnitude;
-      beat_low[82:80] = select_fold;
-      beat_low[83] = select_resolved;
-      beat_sequence = select_sequence;
-      beat_frame = set_frame[select_parity];
+      beat_low[12:0] = judge_data[12:0];
+      beat_low[23:16] = judge_data[20:13];
+      beat_low[55:32] = {{6{judge_data[38]}}, judge_data[38:21]};
+      beat_low[79:64] = judge_data[54:39];
+      beat_low[82:80] = judge_data[57:55];
+      beat_low[83] = judge_data[58];
+      beat_sequence = judge_data[71:60];
     end
   end
 
   // output slots, where slot 0 drives the port so that m_axis_tready only shifts them
-  logic [2:0]       slot_valid;
-  logic [2:0]       slot_last;
-  logic [2:0]       slot_chirp;
-  logic [2:0][83:0] slot_low;
-  logic [2:0][11:0] slot_sequence;
-  logic [2:0][15:0] slot_frame;
-  logic [2:0]       slot_clk;
-  logic [2:0]       slot_load;
-  logic [2:0]       slot_take;
-  logic [2:0]       shifted_valid;
+  logic [3:0]       slot_valid;
+  logic [3:0]       slot_last;
+  logic [3:0]       slot_chirp;
+  logic [3:0][83:0] slot_low;
+  logic [3:0][11:0] slot_sequence;
+  logic [3:0]       slot_clk;
+  logic [3:0]       slot_load;
+  logic [3:0]       slot_take;
+  logic [3:0]       shifted_valid;
   logic             pop;
   logic             push;
+  logic [15:0]      frame_out;
 
   assign pop = slot_valid[0] && m_axis_tready;
   assign push = push_detection || push_trailer;
-  assign shifted_valid = pop ? {1'b0, slot_valid[2:1]} : slot_valid;
-  assign output_count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, slot_valid[2]};
+  assign shifted_valid = pop ? {1'b0, slot_valid[3:1]} : slot_valid;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    output_count = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      output_count = output_count + {2'd0, slot_valid[i]};
       slot_take[i] = push && !shifted_valid[i] && (i == 0 || shifted_valid[i - 1]);
-      slot_load[i] = slot_take[i] || pop && i < 2 && slot_valid[i + 1];
+      slot_load[i] = slot_take[i] || pop && i < 3 && slot_valid[(i + 1) % 4];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid <= 3'd0;
+      slot_valid <= 4'd0;
     end else begin
       slot_valid <= shifted_valid | slot_take;
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : gen_slot
+  for (genvar i = 0; i < 4; i++) begin : gen_slot
     logic        last;
     logic        chirp;
     logic [83:0] low;
     logic [11:0] sequence_number;
-    logic [15:0] frame;
     logic        shift_in;
 
-    // slot 2 only ever takes a new beat
-    assign shift_in = i < 2 && !slot_take[i];
+    // slot 3 only ever takes a new beat
+    assign shift_in = i < 3 && !slot_take[i];
 
     rdh_clock_gate u_slot_gate (
       .clk       (clk),
@@ -432,17 +501,15 @@ module rdh_merger (
 
     always_ff @(posedge slot_clk[i]) begin
       if (shift_in) begin
-        last <= slot_last[(i + 1) % 3];
-        chirp <= slot_chirp[(i + 1) % 3];
-        low <= slot_low[(i + 1) % 3];
-        sequence_number <= slot_sequence[(i + 1) % 3];
-        frame <= slot_frame[(i + 1) % 3];
+        last <= slot_last[(i + 1) % 4];
+        chirp <= slot_chirp[(i + 1) % 4];
+        low <= slot_low[(i + 1) % 4];
+        sequence_number <= slot_sequence[(i + 1) % 4];
       end else begin
-        last <= select_trailer;
+        last <= judge_trailer;
         chirp <= beat_chirp;
         low <= beat_low;
         sequence_number <= beat_sequence;
-        frame <= beat_frame;
       end
     end
 
@@ -450,20 +517,23 @@ module rdh_merger (
     assign slot_chirp[i] = chirp;
     assign slot_low[i] = low;
     assign slot_sequence[i] = sequence_number;
-    assign slot_frame[i] = frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_out <= 16'd0;
+      trailer_sent <= 1'b0;
+    end else begin
+      if (pop && slot_last[0]) begin
+        frame_out <= frame_out + 16'd1;
+      end
+      trailer_sent <= pop && slot_last[0];
+    end
   end
 
   assign m_axis_tvalid = slot_valid[0];
   assign m_axis_tlast = slot_last[0];
   assign m_axis_tuser = {slot_chirp[0], slot_last[0]};
-  assign m_axis_tdata = {slot_frame[0], 4'd0, slot_sequence[0], 12'd0, slot_low[0]};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      trailer_sent <= 1'b0;
-    end else begin
-      trailer_sent <= pop && slot_last[0];
-    end
-  end
+  assign m_axis_tdata = {slot_last[0] ? 16'd0 : frame_out, 4'd0, slot_sequence[0], 12'd0, slot_low[0]};
 
 endmodule

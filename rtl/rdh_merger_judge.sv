@@ -1,25 +1,27 @@
-module rdh_merger_judge (
-  input  logic [6:0][15:0]       window_valid,
-  input  logic [6:0][15:0][42:0] window_entries,
-  input  logic [6:0]             boundary,
-  input  logic                   side,
-  input  logic [3:0]             bin,
-  input  logic [3:0]             beam,
-  input  logic [17:0]            velocity,
-  input  logic [15:0]            magnitude,
-  input  logic [2:0]             gate_range,
-  input  logic [3:0]             gate_beam,
-  input  logic [14:0]            gate_velocity,
-  output logic                   hit
+module rdh_merger_judge #(
+  parameter int DEPTH = 8
+) (
+  input  logic [6:0][DEPTH-1:0]       window_valid,
+  input  logic [6:0][DEPTH-1:0][42:0] window_entries,
+  input  logic [6:0]                  boundary,
+  input  logic                        side,
+  input  logic [3:0]                  bin,
+  input  logic [3:0]                  beam,
+  input  logic [17:0]                 velocity,
+  input  logic [15:0]                 magnitude,
+  input  logic [2:0]                  gate_range,
+  input  logic [3:0]                  gate_beam,
+  input  logic [14:0]                 gate_velocity,
+  output logic [DEPTH-1:0]            hit
 );
 
-  logic [15:0]       other_valid;
-  logic [15:0][42:0] other_entry;
-  logic [15:0]       entry_hit;
+  logic [DEPTH-1:0]       other_valid;
+  logic [DEPTH-1:0][42:0] other_entry;
+  logic [DEPTH-1:0]       entry_hit;
 
   // one boundary is judged a cycle, so its window is selected before the compares
   always_comb begin
-    other_valid = 16'd0;
+    other_valid = '0;
     other_entry = '0;
     for (int b = 0; b < 7; b++) begin
       if (boundary[b]) begin
@@ -29,7 +31,7 @@ module rdh_merger_judge (
     end
   end
 
-  // gate bounds of the judged entry, shared by all sixteen compares
+  // gate bounds of the judged entry, shared by all compares
   logic signed [4:0]  range_low;
   logic signed [4:0]  range_high;
   logic signed [5:0]  beam_low;
@@ -44,7 +46,7 @@ module rdh_merger_judge (
   assign velocity_low = $signed({velocity[17], velocity}) - $signed({4'd0, gate_velocity});
   assign velocity_high = $signed({velocity[17], velocity}) + $signed({4'd0, gate_velocity});
 
-  for (genvar i = 0; i < 16; i++) begin : gen_compare
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_compare
     logic signed [4:0]  entry_range;
     logic signed [5:0]  entry_beam;
     logic signed [18:0] entry_velocity;
@@ -60,6 +62,6 @@ module rdh_merger_judge (
                           && other_entry[i][15:0] >= magnitude;
   end
 
-  assign hit = entry_hit != 16'd0;
+  assign hit = entry_hit;
 
 endmodule

@@ -21,11 +21,9 @@ module rdh_spine_stage (
   input  logic [3:0]        queue_credit_east,
   output logic [3:0]        queue_credit_west,
   input  logic [3:0]        entry_valid_west,
-  input  logic [3:0]        entry_kind_west,
-  input  logic [3:0][99:0]  entry_data_west,
+  input  logic [3:0][94:0]  entry_data_west,
   output logic [3:0]        entry_valid_east,
-  output logic [3:0]        entry_kind_east,
-  output logic [3:0][99:0]  entry_data_east,
+  output logic [3:0][94:0]  entry_data_east,
   input  logic [3:0]        dequeue_east,
   output logic [3:0]        output_credit_west,
   input  logic [79:0]       status_east,
@@ -92,22 +90,19 @@ module rdh_spine_stage (
       .gated_clk (entry_clk[i])
     );
 
-    logic        kind;
-    logic [99:0] data;
+    logic [94:0] data;
 
     always_ff @(posedge entry_clk[i]) begin
-      kind <= entry_kind_west[i];
       data <= entry_data_west[i];
     end
 
-    assign entry_kind_east[i] = kind;
     assign entry_data_east[i] = data;
   end
 
   // output credits of columns 0 and 1 go back from here, two spine hops earlier than from the east end
   for (genvar i = 0; i < 4; i++) begin : gen_credit
     rdh_merger_credit #(
-      .EARLY (4)
+      .EARLY (3)
     ) u_credit (
       .clk     (clk),
       .reset   (reset),

@@ -146,11 +146,23 @@ module rdh_top (
     .status   (status)
   );
 
-  // slice outputs
+  // slice outputs, and the entry bits that the merger reads: detection bits 63:0 and 98:69 and
+  // the kind, without the range bin's high bits and the parity, which the merger tracks itself
   logic [7:0]       out_valid;
   logic [7:0]       out_kind;
   logic [7:0][99:0] out_data;
   logic [7:0]       out_credit;
+  logic [7:0][94:0] out_entry;
+  logic             unused_out;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_entry
+    assign out_entry[k] = {out_kind[k], out_data[k][98:69], out_data[k][63:0]};
+  end
+
+  assign unused_out = &{1'b0, out_data[0][99], out_data[0][68:64], out_data[1][99], out_data[1][68:64],
+                        out_data[2][99], out_data[2][68:64], out_data[3][99], out_data[3][68:64],
+                        out_data[4][99], out_data[4][68:64], out_data[5][99], out_data[5][68:64],
+                        out_data[6][99], out_data[6][68:64], out_data[7][99], out_data[7][68:64]};
 
   // distributor
   logic [7:0]   spine_valid;
@@ -207,8 +219,7 @@ module rdh_top (
   logic [11:0]      east_wait;
   logic [127:0]     east_data;
   logic [3:0]       entry_valid_east;
-  logic [3:0]       entry_kind_east;
-  logic [3:0][99:0] entry_data_east;
+  logic [3:0][94:0] entry_data_east;
   logic [7:0]       entry_credit;
   logic [3:0]       output_credit_west;
   logic [7:0]       in_credit;
@@ -236,10 +247,8 @@ module rdh_top (
     .queue_credit_east  ({out_credit[7:6], out_credit[3:2]}),
     .queue_credit_west  (queue_credit_west),
     .entry_valid_west   ({out_valid[5:4], out_valid[1:0]}),
-    .entry_kind_west    ({out_kind[5:4], out_kind[1:0]}),
-    .entry_data_west    ({out_data[5], out_data[4], out_data[1], out_data[0]}),
+    .entry_data_west    ({out_entry[5], out_entry[4], out_entry[1], out_entry[0]}),
     .entry_valid_east   (entry_valid_east),
-    .entry_kind_east    (entry_kind_east),
     .entry_data_east    (entry_data_east),
     .dequeue_east       ({entry_credit[5:4], entry_credit[1:0]}),
     .output_credit_west (output_credit_west),
@@ -252,105 +261,46 @@ module rdh_top (
   assign in_credit = {entry_credit[7:6], output_credit_west[3:2], entry_credit[3:2], output_credit_west[1:0]};
 
   // stitchers, one per slice boundary
-  logic [6:0]             window_write;
-  logic                   window_clear;
-  logic [42:0]            window_entry;
-  logic [6:0][15:0]       window_valid;
-  logic [6:0][15:0][42:0] window_entries;
+  localparam int WINDOW_DEPTH = 8;
 
-  rdh_stitcher u_stitch0 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[0]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[0]),
-    .window_entry (window_entries[0])
-  );
+  logic [6:0]                        window_write;
+  logic                              window_clear;
+  logic [42:0]                       window_entry;
+  logic [6:0][WINDOW_DEPTH-1:0]       window_valid;
+  logic [6:0][WINDOW_DEPTH-1:0][42:0] window_entries;
 
-  rdh_stitcher u_stitch1 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[1]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[1]),
-    .window_entry (window_entries[1])
-  );
-
-  rdh_stitcher u_stitch2 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[2]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[2]),
-    .window_entry (window_entries[2])
-  );
-
-  rdh_stitcher u_stitch3 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[3]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[3]),
-    .window_entry (window_entries[3])
-  );
-
-  rdh_stitcher u_stitch4 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[4]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[4]),
-    .window_entry (window_entries[4])
-  );
-
-  rdh_stitcher u_stitch5 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[5]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[5]),
-    .window_entry (window_entries[5])
-  );
-
-  rdh_stitcher u_stitch6 (
-    .clk          (clk),
-    .reset        (east_reset),
-    .scan_en      (scan_en),
-    .clear        (window_clear),
-    .write        (window_write[6]),
-    .write_entry  (window_entry),
-    .window_valid (window_valid[6]),
-    .window_entry (window_entries[6])
-  );
+  for (genvar b = 0; b < 7; b++) begin : gen_stitch
+    rdh_stitcher #(
+      .DEPTH (WINDOW_DEPTH)
+    ) u_stitch (
+      .clk          (clk),
+      .reset        (east_reset),
+      .scan_en      (scan_en),
+      .clear        (window_clear),
+      .write        (window_write[b]),
+      .write_entry  (window_entry),
+      .window_valid (window_valid[b]),
+      .window_entry (window_entries[b])
+    );
+  end
 
   // merger, which sees each frame start after the midpoint
   logic merger_start;
   logic unused_east;
 
   assign merger_start = east_valid[0] && east_kind_high == 2'b00 && !east_kind_low[0];
-  assign unused_east = &{1'b0, east_tag, east_wait, east_data[127:113], east_data[95], east_data[79:72],
+  assign unused_east = &{1'b0, east_tag, east_wait, east_data[127:113], east_data[111:95], east_data[79:72],
                          east_data[67], east_data[63:1]};
 
-  rdh_merger u_merger (
+  rdh_merger #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_merger (
     .clk                 (clk),
     .reset               (east_reset),
     .scan_en             (scan_en),
     .entry_valid         ({out_valid[7:6], entry_valid_east[3:2], out_valid[3:2], entry_valid_east[1:0]}),
-    .entry_kind          ({out_kind[7:6], entry_kind_east[3:2], out_kind[3:2], entry_kind_east[1:0]}),
-    .entry_data          ({out_data[7], out_data[6], entry_data_east[3], entry_data_east[2],
-                           out_data[3], out_data[2], entry_data_east[1], entry_data_east[0]}),
+    .entry_data          ({out_entry[7], out_entry[6], entry_data_east[3], entry_data_east[2],
+                           out_entry[3], out_entry[2], entry_data_east[1], entry_data_east[0]}),
     .entry_credit        (entry_credit),
     .start_valid         (merger_start),
     .start_parity        (east_parity),
@@ -358,7 +308,6 @@ module rdh_top (
     .start_range         (east_data[66:64]),
     .start_beam          (east_data[71:68]),
     .start_velocity      (east_data[94:80]),
-    .start_frame         (east_data[111:96]),
     .start_no_candidates (east_data[112]),
     .window_write        (window_write),
     .window_clear        (window_clear),
