@@ -247,13 +247,14 @@ held, each fetched in one cycle, rows outside the image included. The
 candidate store holds up to 2W list positions [s_lo, s_hi), empty at each
 frame start. For a peak with neighbourhood [p_lo, p_hi):
 
-* when s_lo <= p_lo <= s_hi, k = max(0, p_hi - s_hi), and afterwards
+* when n > 2W, the neighbourhood does not fit the store and is read afresh:
+  k = n, and afterwards s_hi = p_hi and s_lo = p_hi - 2W;
+* otherwise, when s_lo <= p_lo <= s_hi, k = max(0, p_hi - s_hi), and afterwards
   s_hi = max(s_hi, p_hi) and s_lo = max(s_lo, s_hi - 2W);
-* otherwise k = p_hi - p_lo, and afterwards s_hi = p_hi and
-  s_lo = max(p_lo, p_hi - 2W).
+* otherwise k = n, and afterwards s_hi = p_hi and s_lo = p_lo.
 
-A peak then takes cycles(p) = max(1 + f, ceil(n / W), k) in the slice. A record-only peak, a frame start and a frame end each
-take one cycle. A burst of peaks into one idle slice, with
+A peak then takes cycles(p) = max(1 + f, ceil(n / W), k) in the slice. A
+record-only peak, a frame start and a frame end each take one cycle. A burst of peaks into one idle slice, with
 ``m_axis_tready`` held high and the other slices idle, leaves its last
 detection at most 26 + sum of cycles(p) cycles after its first peak is taken.
 
@@ -261,9 +262,8 @@ The requirements ask for one peak a cycle while the neighbourhood holds at
 most ``MATCH_WINDOW`` candidates. This holds when k <= 1, which is the case
 when each peak adds at most one record to the store, as in ordinary traffic.
 A list bank delivers one record a cycle, so a peak whose neighbourhood brings
-k fresh records takes k cycles. A neighbourhood of more than 2W records does
-not fit the store, so it is read afresh for every peak and k = n. A scene in
-which every peak needs its whole neighbourhood afresh takes n cycles a peak.
+k fresh records takes k cycles. A scene in which every peak needs its whole
+neighbourhood afresh takes n cycles a peak.
 
 Top rate. The top takes one beat a cycle and sends one beat a cycle, when no
 slice's input queue is full and ``m_axis_tready`` is high. Each slice queues

@@ -1,15 +1,20 @@
 package rdh_model_pkg;
 
-  localparam int MATCH_WINDOW = 8;
+  localparam int MATCH_WINDOW = 4;
   localparam int SLICES = 8;
   localparam int SLICE_BINS = 64;
   localparam int BINS = 512;
   localparam int BEAMS = 16;
   localparam int ROW_BEATS = 1024;
-  localparam int STORE_DEPTH = 16;
-  localparam int OWN_RECORDS = 240;
-  localparam int EDGE_RECORDS = 8;
-  localparam int GATE_WINDOW = 16;
+  localparam int LIST_RECORDS = 256;
+
+  // list and store sizes follow the matcher window
+  localparam int STORE_DEPTH = 2 * MATCH_WINDOW;
+  localparam int EDGE_RECORDS = MATCH_WINDOW;
+  localparam int OWN_RECORDS = LIST_RECORDS - 2 * EDGE_RECORDS;
+
+  localparam int SUPPRESS_WINDOW = 16;
+  localparam int STITCH_WINDOW = 8;
   localparam int LATENCY_LIMIT = 26;
 
   localparam logic [31:0] ID_VALUE = 32'h5244_4801;
@@ -248,6 +253,10 @@ package rdh_model_pkg;
     longint out_cycle[];
     longint first_taken;
     longint last_taken;
+    realtime first_taken_ns;
+    realtime last_taken_ns;
+    realtime first_peak_ns;
+    realtime last_peak_ns;
     longint first_peak_offered;
     longint last_peak_taken;
     int beats_total;
@@ -343,7 +352,9 @@ package rdh_model_pkg;
       int store_lo[SLICES];
       int store_hi[SLICES];
       gate_entry_t supp_window[SLICES][$];
-      gate_entry_t stitch_window[SLICES-1][$];
+      // one window more than there are boundaries: the simulator loses the contents when a queue
+      // method is called on an element of an array whose size is not a power of two
+      gate_entry_t stitch_window[SLICES][$];
       int total_rows;
 
       e = new();
@@ -471,7 +482,11 @@ package rdh_model_pkg;
         end
 
         // candidate store and list reads
-        if (store_lo[k] <= p_lo && p_lo <= store_hi[k]) begin
+        if (n > STORE_DEPTH) begin
+          fresh = n;
+          store_hi[k] = p_hi;
+          store_lo[k] = p_hi - STORE_DEPTH;
+        end else if (store_lo[k] <= p_lo && p_lo <= store_hi[k]) begin
           fresh = imax(0, p_hi - store_hi[k]);
           store_hi[k] = imax(store_hi[k], p_hi);
           store_lo[k] = imax(store_lo[k], store_hi[k] - STORE_DEPTH);
@@ -520,7 +535,7 @@ package rdh_model_pkg;
           end
         end
         supp_window[k].push_back(entry);
-        if (supp_window[k].size() > GATE_WINDOW) begin
+        if (supp_window[k].size() > SUPPRESS_WINDOW) begin
           void'(supp_window[k].pop_front());
         end
 
@@ -543,7 +558,7 @@ package rdh_model_pkg;
             end
           end
           stitch_window[b].push_back(entry);
-          if (stitch_window[b].size() > GATE_WINDOW) begin
+          if (stitch_window[b].size() > STITCH_WINDOW) begin
             void'(stitch_window[b].pop_front());
           end
         end
@@ -573,14 +588,12 @@ package rdh_model_pkg;
         rec.span = span;
         if (p.r < last_bin[k]) begin
           e.err_order++;
+        end else if (cur_own[k].size() >= OWN_RECORDS) begin
+          e.err_overflow++;
         end else begin
           last_bin[k] = p.r;
-          if (cur_own[k].size() >= OWN_RECORDS) begin
-            e.err_overflow++;
-          end else begin
-            cur_own[k].push_back(rec);
-            e.list_writes[k]++;
-          end
+          cur_own[k].push_back(rec);
+          e.list_writes[k]++;
         end
         if (k > 0 && p.r - base < cfg.gr) begin
           if (cur_hi[k-1].size() >= EDGE_RECORDS) begin

@@ -138,8 +138,7 @@ module rdh_top_tb;
   // otherwise take a value driven at that same edge in the simulator
   localparam real DRIVE_DELAY = 0.1;
 
-  // m_axis_tvalid has no fixed cycle in which it falls after rst_n falls, so a beat of a
-  // dropped frame may still leave within this many cycles
+  // a beat of a dropped frame may still leave in the cycles before m_axis_tvalid must fall
   localparam int RESET_SETTLE = 6;
   int trailers_seen = 0;
 
@@ -209,12 +208,18 @@ module rdh_top_tb;
     e = by_id[b.id];
     if (b.first) begin
       e.first_taken = cycle;
+      e.first_taken_ns = $realtime;
+    end
+    if (b.seq == 0) begin
+      e.first_peak_ns = $realtime;
     end
     if (b.seq >= 0) begin
       e.taken_cycle[b.seq] = cycle;
       e.last_peak_taken = cycle;
+      e.last_peak_ns = $realtime;
     end
     e.last_taken = cycle;
+    e.last_taken_ns = $realtime;
     e.beats_taken++;
   endfunction
 
@@ -552,26 +557,26 @@ module rdh_top_tb;
   endtask
 
   task automatic check_config_registers(config_t c);
-    ahb_expect(ADDR_SCALE_A, 32'(c.scale_a), 32'hFF);
-    ahb_expect(ADDR_SPAN_A, 32'(c.span_a), 32'h7FFF);
-    ahb_expect(ADDR_SCALE_B, 32'(c.scale_b), 32'hFF);
-    ahb_expect(ADDR_SPAN_B, 32'(c.span_b), 32'h7FFF);
-    ahb_expect(ADDR_MATCH_GATE, gate_word(c.gr, c.ga, c.gv), 32'h7FFF_00F7);
-    ahb_expect(ADDR_SUPP_GATE, gate_word(c.hr, c.ha, c.hv), 32'h7FFF_00F7);
+    ahb_expect(ADDR_SCALE_A, 32'(c.scale_a));
+    ahb_expect(ADDR_SPAN_A, 32'(c.span_a));
+    ahb_expect(ADDR_SCALE_B, 32'(c.scale_b));
+    ahb_expect(ADDR_SPAN_B, 32'(c.span_b));
+    ahb_expect(ADDR_MATCH_GATE, gate_word(c.gr, c.ga, c.gv));
+    ahb_expect(ADDR_SUPP_GATE, gate_word(c.hr, c.ha, c.hv));
   endtask
 
   // counters after the traffic has settled; snapshots are at most about 20 hclk cycles old
   task automatic check_status();
     wait_idle();
     repeat (80) @(posedge hclk);
-    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
-    ahb_expect(ADDR_FRAMES, 32'(model.total_frames % 65536), 32'hFFFF);
-    ahb_expect(ADDR_PEAKS, 32'(model.total_peaks % 65536), 32'hFFFF);
-    ahb_expect(ADDR_DETECTIONS, 32'(model.total_detections % 65536), 32'hFFFF);
-    ahb_expect(ADDR_DROPPED, 32'(model.total_dropped % 65536), 32'hFFFF);
-    ahb_expect(ADDR_ERR_ORDER, 32'(model.total_order % 65536), 32'hFFFF);
-    ahb_expect(ADDR_ERR_OVERFLOW, 32'(model.total_overflow % 65536), 32'hFFFF);
-    ahb_expect(ADDR_ERR_FORMAT, 32'(model.total_format % 65536), 32'hFFFF);
+    ahb_expect(ADDR_STATUS, 32'h2);
+    ahb_expect(ADDR_FRAMES, 32'(model.total_frames % 65536));
+    ahb_expect(ADDR_PEAKS, 32'(model.total_peaks % 65536));
+    ahb_expect(ADDR_DETECTIONS, 32'(model.total_detections % 65536));
+    ahb_expect(ADDR_DROPPED, 32'(model.total_dropped % 65536));
+    ahb_expect(ADDR_ERR_ORDER, 32'(model.total_order % 65536));
+    ahb_expect(ADDR_ERR_OVERFLOW, 32'(model.total_overflow % 65536));
+    ahb_expect(ADDR_ERR_FORMAT, 32'(model.total_format % 65536));
   endtask
 
   // core reset with beats offered throughout; frame 0 is offered from the cycle the pin rises
@@ -684,28 +689,32 @@ module rdh_top_tb;
     check_config_registers(default_config());
   endtask
 
-  // dense: neighbourhoods beyond MATCH_WINDOW and a frame of fresh neighbourhoods, timed against the rule
+  // dense: neighbourhoods beyond MATCH_WINDOW and frames of fresh neighbourhoods, timed against the rule
   task automatic dense_burst(frame_c f);
     expect_c e;
-    longint rule;
-    longint measured;
     wait_idle();
     wait_cycles(40);
     e = send_frame(f);
     wait_idle();
+    check_burst("DENSE", e);
+  endtask
+
+  function automatic void check_burst(string label, expect_c e);
+    longint rule;
+    longint measured;
     rule = LATENCY_LIMIT;
     foreach (e.cycles[i]) begin
       rule += e.cycles[i];
     end
     measured = e.last_out - e.taken_cycle[0];
-    $display("DENSE frame %0d: %0d peaks, mean neighbourhood %0.1f, fresh records %0d, measured %0d cycles, rule %0d (%0.2f and %0.2f cycles a peak)",
-             e.number, e.peak_count, mean(e.neighbourhood), sum(e.fresh), measured, rule,
+    $display("%s frame %0d: %0d peaks, mean neighbourhood %0.1f, fresh records %0d, measured %0d cycles, rule %0d (%0.2f and %0.2f cycles a peak)",
+             label, e.number, e.peak_count, mean(e.neighbourhood), sum(e.fresh), measured, rule,
              real'(measured) / e.peak_count, real'(rule - LATENCY_LIMIT) / e.peak_count);
-    if (measured > rule) begin
+    if (e.last_out < 0 || measured > rule) begin
       fail($sformatf("frame %0d: burst takes %0d cycles, beyond 26 + sum of cycles(p) = %0d", e.number, measured,
                      rule));
     end
-  endtask
+  endfunction
 
   function automatic int sum(int values[]);
     int total;
@@ -734,6 +743,25 @@ module rdh_top_tb;
     return f;
   endfunction
 
+  // groups of four bins with two records a bin, six bins apart, so that each probe in the next
+  // frame finds exactly 2W records that the store does not hold
+  function automatic frame_c group_frame(bit chirp, int base, bit probe);
+    frame_c f;
+    f = random_frame(chirp);
+    for (int g = 4; g + 3 < SLICE_BINS - 2; g += 6) begin
+      if (probe) begin
+        f.peaks.push_back(make_peak(base + g + 1, 6, -7, 2500 + g));
+      end else begin
+        for (int bin = g; bin < g + 4; bin++) begin
+          for (int j = 0; j < STORE_DEPTH / 4; j++) begin
+            f.peaks.push_back(make_peak(base + bin, 5 + 2 * j, -8 + j, 2000 + bin));
+          end
+        end
+      end
+    end
+    return f;
+  endfunction
+
   task automatic test_dense();
     config_t c;
     c = default_config();
@@ -742,68 +770,50 @@ module rdh_top_tb;
     c.hv = 0;
     commit_config(c);
 
-    // slice 2: four records a bin, so each neighbourhood holds 20, more than the store
-    dense_burst(slice_frame(0, 128, 4, 43, 1, '{1, 5, 9, 13}, 10, 1000));
-    dense_burst(slice_frame(1, 128, 4, 43, 1, '{1, 5, 9, 13}, 11, 1100));
+    // slice 2: four records a bin, so each neighbourhood holds 20, more than the store, and is read afresh
+    dense_burst(slice_frame(0, 128, 4, 27, 1, '{1, 5, 9, 13}, 10, 1000));
+    dense_burst(slice_frame(1, 128, 4, 27, 1, '{1, 5, 9, 13}, 11, 1100));
 
-    // slice 2 again: peaks five bins apart, so every neighbourhood is fresh
-    dense_burst(slice_frame(0, 128, 6, 41, 5, '{5}, 11, 2000));
+    // slice 2 again: peaks five bins apart, every neighbourhood fresh
+    dense_burst(slice_frame(0, 128, 6, 26, 5, '{5}, 11, 2000));
 
-    // slice 7: two records a bin, ten in each neighbourhood, two of them fresh
-    dense_burst(slice_frame(1, 448, 4, 59, 1, '{7, 9}, -20, 3000));
-    dense_burst(slice_frame(0, 448, 4, 59, 1, '{8}, -22, 3100));
+    // slice 7: one record a bin, then two peaks a bin over neighbourhoods of five, more than W
+    dense_burst(slice_frame(1, 448, 4, 59, 1, '{7}, -20, 3000));
+    dense_burst(slice_frame(0, 448, 4, 59, 1, '{8, 10}, -22, 3100));
+
+    // slice 5: probes each bringing 2W fresh records, which fit the store
+    dense_burst(group_frame(1, 320, 0));
+    dense_burst(group_frame(0, 320, 1));
   endtask
 
-  // latency: isolated peaks, each alone in the top, over the worst neighbourhoods
+  // latency: isolated peaks, each alone in the top, each with W records that the store does not
+  // hold, some behind many stale records, and three rows to fetch
+  function automatic void add_records(ref peak_t peaks[$], input int first, input int spread, input int a,
+                                      input int d, input int m);
+    for (int j = 0; j < MATCH_WINDOW; j++) begin
+      peaks.push_back(make_peak(first + (j * spread) / MATCH_WINDOW, a, d, m));
+    end
+  endfunction
+
   task automatic test_latency();
     frame_c f;
     peak_t peaks[$];
     expect_c e;
     f = random_frame(0);
-    for (int j = 0; j < 3; j++) begin
-      peaks.push_back(make_peak(0, 4, 12, 5000));
-      peaks.push_back(make_peak(1, 4, 12, 5000));
+    add_records(peaks, 0, 3, 4, 12, 5000);
+    add_records(peaks, 62, 2, 6, -30, 4000);
+    add_records(peaks, 156, 5, 8, -5, 3000);
+    for (int bin = 194; bin < 234; bin++) begin
+      peaks.push_back(make_peak(bin, 9, 3, 100 + bin));
     end
-    peaks.push_back(make_peak(2, 4, 12, 5000));
-    peaks.push_back(make_peak(2, 4, 12, 5000));
-    for (int j = 0; j < 4; j++) begin
-      peaks.push_back(make_peak(62, 6, -30, 4000));
-      peaks.push_back(make_peak(63, 6, -30, 4000));
+    add_records(peaks, 240, 5, 8, -5, 3000);
+    for (int bin = 258; bin < 298; bin++) begin
+      peaks.push_back(make_peak(bin, 3, -9, 100 + bin));
     end
-    for (int k = 2; k <= 6; k += 1) begin
-      int base;
-      int centre;
-      base = SLICE_BINS * k;
-      centre = (k == 3) ? 50 : (k == 6) ? 40 : 30;
-      if (k == 4) begin
-        continue;
-      end
-      if (k == 3) begin
-        for (int bin = 2; bin < 42; bin++) begin
-          peaks.push_back(make_peak(base + bin, 9, 3, 100 + bin));
-        end
-      end
-      if (k == 5) begin
-        for (int j = 0; j < 4; j++) begin
-          peaks.push_back(make_peak(base, 2, 40, 6000));
-          peaks.push_back(make_peak(base + 1, 2, 40, 6000));
-        end
-      end
-      peaks.push_back(make_peak(base + centre - 2, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre - 2, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre - 1, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre - 1, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre + 1, 8, -5, 3000));
-      peaks.push_back(make_peak(base + centre + 2, 8, -5, 3000));
-    end
-    for (int j = 0; j < 3; j++) begin
-      peaks.push_back(make_peak(509, 11, 60, 7000));
-      peaks.push_back(make_peak(510, 11, 60, 7000));
-    end
-    peaks.push_back(make_peak(511, 11, 60, 7000));
-    peaks.push_back(make_peak(511, 11, 60, 7000));
+    add_records(peaks, 320, 2, 2, 40, 6000);
+    add_records(peaks, 348, 5, 8, -5, 3000);
+    add_records(peaks, 422, 5, 8, -5, 3000);
+    add_records(peaks, 509, 3, 11, 60, 7000);
     arrange(f, peaks, 1);
     void'(send_frame(f));
     wait_idle();
@@ -866,6 +876,7 @@ module rdh_top_tb;
     peak_t peaks[$];
     expect_c equal;
     expect_c shifted;
+    expect_c window;
     int up_u[SLICES];
     int down_u[SLICES];
     for (int k = 1; k < SLICES; k++) begin
@@ -914,9 +925,23 @@ module rdh_top_tb;
     f.peaks.push_back(make_peak(74, 10, -17, 90));
     f.peaks.push_back(make_peak(76, 10, -17, 80));
     shifted = send_frame(f);
+
+    // boundary 3 window: the strong entry at bin 254 has left the last eight edge entries when a
+    // weaker one within its gates arrives at bin 256, which is therefore kept, and the last entry
+    // meets an entry still inside
+    f = random_frame(0);
+    f.peaks.push_back(make_peak(254, 0, 0, 9000));
+    for (int j = 1; j <= STITCH_WINDOW / 2; j++) begin
+      f.peaks.push_back(make_peak(254, 0, 10 * j, 100));
+      f.peaks.push_back(make_peak(256, 0, -10 * j, 100));
+    end
+    f.peaks.push_back(make_peak(256, 0, 0, 8000));
+    f.peaks.push_back(make_peak(256, 1, 20, 50));
+    window = send_frame(f);
     wait_idle();
     expect_kept(equal, '{1, 0, 0, 1, 0, 0, 1, 0, 0});
     expect_kept(shifted, '{1, 0, 0});
+    expect_kept(window, '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0});
   endtask
 
   // stated outcomes held against the model itself
@@ -1154,6 +1179,7 @@ module rdh_top_tb;
   task automatic test_errors();
     frame_c f;
     peak_t peaks[$];
+    expect_c first;
     expect_c probes;
     config_t c;
     c = default_config();
@@ -1165,11 +1191,12 @@ module rdh_top_tb;
     peaks.push_back(make_peak(128 + 15, 6, 5, 900));
     peaks.push_back(make_peak(128 + 25, 6, 5, 900));
     peaks.push_back(make_peak(128 + 30, 6, 5, 900));
-    // slice 3 fills its 240 own records, the last eight at bin 252, and ten more overflow; slice
-    // 5 sends ten records to slice 4, of which two overflow; with the azimuth gate at 0 each
-    // probed record has a beam of its own
-    for (int j = 0; j < 232; j++) begin
-      peaks.push_back(make_peak(192 + 2 + (j * 54) / 232, j % 16, (j % 40) - 20, 500 + j));
+    // slice 3 fills its own records, the last eight at bin 252, and ten more overflow; then bin
+    // 252 again overflows, since order is judged against the last record written, and bin 251
+    // is an order error in place of an overflow; slice 5 sends ten records to slice 4, of which
+    // W fit; with the azimuth gate at 0 each probed record has a beam of its own
+    for (int j = 0; j < OWN_RECORDS - 8; j++) begin
+      peaks.push_back(make_peak(192 + 2 + (j * 54) / (OWN_RECORDS - 8), j % 16, (j % 40) - 20, 500 + j));
     end
     for (int j = 0; j < 8; j++) begin
       peaks.push_back(make_peak(252, j, -60 + 12 * j, 900 + j));
@@ -1177,12 +1204,14 @@ module rdh_top_tb;
     for (int j = 0; j < 10; j++) begin
       peaks.push_back(make_peak(253 + j / 8, 8 + j % 8, -54 + 12 * j, 950 + j));
     end
+    peaks.push_back(make_peak(252, 15, 30, 990));
+    peaks.push_back(make_peak(251, 15, 40, 991));
     for (int j = 0; j < 10; j++) begin
-      peaks.push_back(make_peak(320 + j % 2, j, -60 + 12 * j, 700 + j));
+      peaks.push_back(make_peak(320 + j / 5, j, -60 + 12 * j, 700 + j));
     end
     // the out-of-order peak must stay third in its slice, so slice 2 goes in as written
     f.peaks = peaks;
-    void'(send_frame(f));
+    first = send_frame(f);
 
     // each probe matches one record by velocity, so it resolves exactly when that record was written
     f = random_frame(1);
@@ -1229,8 +1258,12 @@ module rdh_top_tb;
     arrange(f, peaks, 0);
     void'(send_frame(f));
     check_status();
-    if (probes.resolved_count != 2 + 8 + 8) begin
-      fail($sformatf("model: %0d probes resolve, expected 18", probes.resolved_count));
+    if (probes.resolved_count != 2 + 8 + EDGE_RECORDS) begin
+      fail($sformatf("model: %0d probes resolve, expected %0d", probes.resolved_count, 2 + 8 + EDGE_RECORDS));
+    end
+    if (first.err_order != 2 || first.err_overflow != 11 + 10 - EDGE_RECORDS) begin
+      fail($sformatf("model: %0d order and %0d overflow errors, expected 2 and %0d", first.err_order,
+                     first.err_overflow, 11 + 10 - EDGE_RECORDS));
     end
   endtask
 
@@ -1286,17 +1319,22 @@ module rdh_top_tb;
     check_status();
   endtask
 
-  // workload: full windows on toggling data in every slice, one peak a cycle at the top
+  // workload: full windows on toggling data in every slice, one peak a cycle at the top, then
+  // slice 0 alone at one peak a cycle
+  localparam int VIRUS_BIN = 32;
+  localparam int VIRUS_PEAKS = 224;
+
   task automatic test_workload();
     config_t c;
     frame_c f;
-    peak_t peaks[$];
     expect_c frames[$];
+    expect_c burst;
     longint peak_cycles;
     longint peak_beats;
     longint out_cycles;
     longint out_beats;
     longint window;
+    int bank;
     c = default_config();
     c.gr = 7;
     c.ga = 15;
@@ -1305,6 +1343,8 @@ module rdh_top_tb;
     c.ha = 0;
     c.hv = 0;
     commit_config(c);
+
+    // every slice
     for (int i = 0; i < 6; i++) begin
       f = toggle_frame(i[0], i[1]);
       for (int j = 0; j < 24; j++) begin
@@ -1317,7 +1357,23 @@ module rdh_top_tb;
       end
       frames.push_back(send_frame(f));
     end
+
+    // slice 0: W records around one bin, then a burst on that bin in which every peak finds them
+    // all in its gates and differs from the 16 before it, so none is suppressed
+    f = toggle_frame(0, 0);
+    for (int j = 0; j < MATCH_WINDOW; j++) begin
+      f.peaks.push_back(make_peak(VIRUS_BIN - 1 + (j * 3) / MATCH_WINDOW, 4 * j + 1, j[0] ? 37 : -38,
+                                  j[0] ? 16'hA5A5 : 16'h5A5A));
+    end
+    frames.push_back(send_frame(f));
+    f = toggle_frame(1, 1);
+    for (int j = 0; j < VIRUS_PEAKS; j++) begin
+      f.peaks.push_back(make_peak(VIRUS_BIN, j[0] ? 5 : 10, j[0] ? 10 + (j / 2) % 40 : -11 - (j / 2) % 40,
+                                  j[0] ? 16'hAAAA : 16'h5555));
+    end
+    burst = send_frame(f);
     wait_idle();
+
     peak_cycles = 0;
     peak_beats = 0;
     out_cycles = 0;
@@ -1334,25 +1390,43 @@ module rdh_top_tb;
     end
     $display("FIGURE peak_rate_pct %0.1f", 100.0 * peak_beats / imax(1, peak_cycles));
     $display("FIGURE detection_rate_pct %0.1f", 100.0 * out_beats / imax(1, out_cycles));
+    $display("FIGURE top_virus_start_ns %0d", longint'(frames[2].first_taken_ns));
+    $display("FIGURE top_virus_end_ns %0d", longint'(frames[5].last_taken_ns));
     window = frames[5].last_taken - frames[2].first_taken + 1;
     for (int k = 0; k < SLICES; k++) begin
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int b = 0; b < 2; b++) begin
         longint slab;
         longint list;
         slab = 0;
         list = 0;
         for (int i = 2; i < 6; i++) begin
-          if (frames[i].number % 2 == bank) begin
+          if (frames[i].number % 2 == b) begin
             slab += SLICE_BINS + frames[i].slab_reads[k];
             list += frames[i].list_writes[k];
           end else begin
             list += frames[i].list_reads[k];
           end
         end
-        $display("ACCESS slice%0d_slab_bank%0d %0.1f", k, bank, 100.0 * slab / window);
-        $display("ACCESS slice%0d_list_bank%0d %0.1f", k, bank, 100.0 * list / window);
+        $display("ACCESS slice%0d_slab_bank%0d %0.1f", k, b, 100.0 * slab / window);
+        $display("ACCESS slice%0d_list_bank%0d %0.1f", k, b, 100.0 * list / window);
       end
     end
+
+    // the burst holds its rows ahead of its peaks, so its slab bank is only read during the window
+    check_burst("VIRUS", burst);
+    if (burst.dropped != 0 || burst.resolved_count != VIRUS_PEAKS || sum(burst.neighbourhood) != VIRUS_PEAKS * MATCH_WINDOW) begin
+      fail($sformatf("model: burst drops %0d, resolves %0d of %0d peaks over %0d records", burst.dropped,
+                     burst.resolved_count, VIRUS_PEAKS, sum(burst.neighbourhood)));
+    end
+    window = burst.last_peak_taken - burst.first_peak_offered;
+    $display("FIGURE slice_peak_rate_pct %0.1f", 100.0 * VIRUS_PEAKS / imax(1, window));
+    $display("FIGURE slice_virus_start_ns %0d", longint'(burst.first_peak_ns));
+    $display("FIGURE slice_virus_end_ns %0d", longint'(burst.last_peak_ns));
+    bank = burst.number % 2;
+    $display("ACCESS slice_virus_slice0_slab_bank%0d %0.1f", bank, 100.0 * burst.slab_reads[0] / window);
+    $display("ACCESS slice_virus_slice0_slab_bank%0d 0.0", 1 - bank);
+    $display("ACCESS slice_virus_slice0_list_bank%0d %0.1f", bank, 100.0 * burst.list_writes[0] / window);
+    $display("ACCESS slice_virus_slice0_list_bank%0d %0.1f", 1 - bank, 100.0 * burst.list_reads[0] / window);
   endtask
 
   // ahb: access rules, back-to-back write and commit, commits that meet
@@ -1362,15 +1436,16 @@ module rdh_top_tb;
     logic [31:0] value;
     make_targets(targets, 16, 3000);
     ahb_expect(ADDR_ID, ID_VALUE);
-    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
+    ahb_expect(ADDR_STATUS, 32'h2);
     check_config_registers(default_config());
+    write_ones(default_config());
     ahb_access(1, ADDR_SPAN_A, 32'd2100, value, 0, 3'd0);
-    ahb_expect(ADDR_SPAN_A, 32'd2100, 32'h7FFF);
+    ahb_expect(ADDR_SPAN_A, 32'd2100);
     idle_transfers(ADDR_SPAN_A, 32'd3333);
-    ahb_expect(ADDR_SPAN_A, 32'd2100, 32'h7FFF);
+    ahb_expect(ADDR_SPAN_A, 32'd2100);
     ahb_write(ADDR_SPAN_A, 32'd2048);
     ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    ahb_expect(ADDR_STATUS, 32'h2, 32'h3);
+    ahb_expect(ADDR_STATUS, 32'h2);
     ahb_expect(ADDR_CTRL, 32'h0);
 
     void'(send_frame(scene_frame(0, targets, 8, core_set)));
@@ -1395,7 +1470,7 @@ module rdh_top_tb;
     wait_commit_idle();
     core_set = c;
     reg_set.span_b = 3400;
-    ahb_expect(ADDR_SPAN_B, 32'd3400, 32'h7FFF);
+    ahb_expect(ADDR_SPAN_B, 32'd3400);
     void'(send_frame(scene_frame(1, targets, 8, core_set)));
     move_targets(targets);
     void'(send_frame(scene_frame(0, targets, 8, core_set)));
@@ -1404,6 +1479,19 @@ module rdh_top_tb;
     commit();
     void'(send_frame(scene_frame(1, targets, 8, core_set)));
     check_status();
+  endtask
+
+  // every writable bit set, then the set restored; bits outside the fields read 0
+  task automatic write_ones(config_t restore);
+    logic [11:0] addresses[6] = '{ADDR_SCALE_A, ADDR_SPAN_A, ADDR_SCALE_B, ADDR_SPAN_B, ADDR_MATCH_GATE,
+                                  ADDR_SUPP_GATE};
+    logic [31:0] fields[6] = '{32'hFF, 32'h7FFF, 32'hFF, 32'h7FFF, 32'h7FFF_00F7, 32'h7FFF_00F7};
+    foreach (addresses[i]) begin
+      ahb_write(addresses[i], 32'hFFFF_FFFF);
+      ahb_expect(addresses[i], fields[i]);
+    end
+    write_config(restore);
+    check_config_registers(restore);
   endtask
 
   task automatic idle_transfers(logic [11:0] address, logic [31:0] wdata);
@@ -1548,6 +1636,11 @@ module rdh_top_tb;
     if (exp_q.size() > 0) begin
       fail($sformatf("%0d frames never completed", exp_q.size()));
     end
+
+    // stray beats after the last trailer still fail; the verdict is printed between clock edges
+    // so that no monitor prints after it
+    wait_cycles(64);
+    @(negedge clk);
     $display("%s: %0d frames checked in %0d cycles", test_name, trailers_seen, cycle);
     if (errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);

@@ -33,7 +33,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	else \
 	  echo "$* FAIL $$seconds s"; grep -m 8 -E 'ERROR|FAIL|Error' $(BENCH_DIR)/logs/$*.log; false; \
 	fi
-	@grep -E '^(FIGURE|DENSE|LATENCY|WORKLOAD|ACCESS)' $(BENCH_DIR)/logs/$*.log || true
+	@grep -E '^(FIGURE|DENSE|VIRUS|LATENCY|WORKLOAD|ACCESS)' $(BENCH_DIR)/logs/$*.log || true
 
 bench: $(BENCH_BIN)
 	@failed=0; \
