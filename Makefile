@@ -17,7 +17,8 @@ TOP_SDC := constraints/rdh_top.sdc
 
 # layout scripts
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
-SLICE_SETUP := flow/rdh_slice/setup.tcl $(FLOW_LIB)
+# the slice builds no clock structure of its own
+SLICE_SETUP := flow/rdh_slice/setup.tcl $(filter-out flow/lib/clock.tcl,$(FLOW_LIB))
 TOP_SETUP := flow/rdh_top/setup.tcl $(FLOW_LIB)
 
 # libraries
@@ -48,7 +49,7 @@ slice-place: $(SLICE)/3_place.odb
 slice-timing: $(SLICE)/3_place.func.timing.rpt $(SLICE)/3_place.shift.timing.rpt $(SLICE)/3_place.png
 slice-cts: $(SLICE)/4_cts.odb
 slice-views: $(SLICE)/rdh_slice.lef
-slice-repair: $(SLICE)/4_1_repair.func.timing.rpt $(SLICE)/4_1_repair.shift.timing.rpt
+slice-repair: $(SLICE)/4_1_repair.func.timing.rpt $(SLICE)/4_1_repair.shift.timing.rpt $(SLICE)/4_1_repair.png
 
 top: top-repair top-timing
 top-synth: $(TOP)/1_synth.v
@@ -56,7 +57,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-timing: $(TOP)/3_place.func.timing.rpt $(TOP)/3_place.shift.timing.rpt $(TOP)/3_place.png
 top-cts: $(TOP)/4_cts.odb
-top-repair: $(TOP)/4_1_repair.func.timing.rpt $(TOP)/4_1_repair.shift.timing.rpt
+top-repair: $(TOP)/4_1_repair.func.timing.rpt $(TOP)/4_1_repair.shift.timing.rpt $(TOP)/4_1_repair.png
 
 # continuous integration
 # the slice through placement, which stops on an unconstrained endpoint, a

@@ -45,3 +45,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the four chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# the slice's activity is taken while slice 0 matches a full window every cycle,
+# and each of the eight copies at the top counts with this power
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "slice_virus_start_ns"
+to_ns = "slice_virus_end_ns"

@@ -61,3 +61,10 @@ scheme = "qualified"
 from = ["u_status_cdc.snapshot*"]
 to = ["u_status_cdc.status*"]
 reason = "the counter snapshot is held while the request is up, and status takes it through a clock gate that the synchronised request enables"
+
+# the top's own activity is taken while all eight slices match full windows
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "top_virus_start_ns"
+to_ns = "top_virus_end_ns"

@@ -31,14 +31,16 @@ define layout
 	  || { grep -h "CHECK FAILED\|ERROR" $(BUILD)/$(1)/logs/$(4).log | head -40; tail -5 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 
-# layout picture from the stage's DEF: block, LEF files, width in pixels
+# layout picture from the stage's DEF: block, LEF files, width in pixels,
+# nets drawn over the cells
 define picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(2)" PICTURE_WIDTH=$(3) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(2)" PICTURE_WIDTH=$(3) PICTURE_NETS="$(4)" \
 	$(PICTURE) flow/picture.tcl > $(@D)/logs/$(notdir $@).log 2>&1 || { tail -5 $(@D)/logs/$(notdir $@).log; exit 1; }
 endef
 
 SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
 
 # slice
 $(SLICE)/synth.stamp: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
@@ -60,7 +62,7 @@ $(SLICE)/3_place.%.timing.rpt: $(SLICE)/3_place.odb $(SLICE_SDC) flow/rdh_slice/
 	$(call layout,rdh_slice,timing,$*,3_place.$*.timing,FLOW_STAGE=3_place)
 
 $(SLICE)/3_place.png: $(SLICE)/3_place.def flow/picture.tcl
-	$(call picture,rdh_slice,$(SLICE_LEFS),1200)
+	$(call picture,rdh_slice,$(SLICE_LEFS),800)
 $(SLICE)/3_place.def: $(SLICE)/3_place.odb
 
 $(SLICE)/cts.stamp: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/cts.tcl FORCE
@@ -76,18 +78,22 @@ $(SLICE)/4_1_repair.odb: $(SLICE)/repair.stamp
 $(SLICE)/4_1_repair.%.timing.rpt: $(SLICE)/4_1_repair.odb $(SLICE_SDC) flow/rdh_slice/timing.tcl
 	$(call layout,rdh_slice,timing,$*,4_1_repair.$*.timing,FLOW_STAGE=4_1_repair)
 
-# the slice's abstract and timing views for the top, from the trial tree
-# and constraints without the port drivers
-$(SLICE)/views.stamp: $(SLICE)/4_cts.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
+$(SLICE)/4_1_repair.png: $(SLICE)/4_1_repair.def flow/picture.tcl
+	$(call picture,rdh_slice,$(SLICE_LEFS),800)
+$(SLICE)/4_1_repair.def: $(SLICE)/4_1_repair.odb
+
+# the slice's abstract and timing views for the top, from the repaired tree
+# and constraints without the port drivers, one session a corner
+$(SLICE)/views.stamp: $(SLICE)/4_1_repair.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
 	$(call stamp)
 $(SLICE)/rdh_slice.lef $(SLICE)/rdh_slice_SS.lib $(SLICE)/rdh_slice_TT.lib $(SLICE)/rdh_slice_FF.lib &: $(SLICE)/views.stamp
-	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=4_cts VIEW_CORNER=slow)
-	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=4_cts VIEW_CORNER=typical)
-	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=4_cts VIEW_CORNER=fast)
+	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=slow)
+	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=typical)
+	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=fast)
 
 # equivalence with the RTL of the slice as the CI flow leaves it: stitched
 # and globally placed, before the repairs that rebuild logic
-$(SLICE)/eqcheck/pass: $(SLICE)/3_place.odb tools/hooks/eqcheck.sh
+$(SLICE)/equivalence/pass: $(SLICE)/3_place.odb tools/hooks/eqcheck.sh
 	THREADS=$(THREADS) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" CELL_LIBS="$(CELL_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
 	tools/hooks/eqcheck.sh rdh_slice $(realpath $(SLICE)) $(realpath $(SLICE))/3_1_global.v "$(SLICE_RTL)"
 	touch $@
@@ -113,7 +119,7 @@ $(TOP)/3_place.%.timing.rpt: $(TOP)/3_place.odb $(TOP_SDC) flow/rdh_top/timing.t
 	$(call layout,rdh_top,timing,$*,3_place.$*.timing,SLICE_BUILD=$(SLICE) FLOW_STAGE=3_place)
 
 $(TOP)/3_place.png: $(TOP)/3_place.def flow/picture.tcl
-	$(call picture,rdh_top,$(SLICE_LEFS) $(SLICE)/rdh_slice.lef,2400)
+	$(call picture,rdh_top,$(SLICE_LEFS) $(SLICE)/rdh_slice.lef,800)
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/cts.tcl FORCE
@@ -121,10 +127,14 @@ $(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/cts.tc
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call layout,rdh_top,cts,func,4_cts,SLICE_BUILD=$(SLICE))
 
-$(TOP)/repair.stamp: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/repair.tcl FORCE
+$(TOP)/repair.stamp: $(TOP)/4_cts.odb $(SLICE)/rdh_slice_FF.lib $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/repair.tcl FORCE
 	$(call stamp)
 $(TOP)/4_1_repair.odb: $(TOP)/repair.stamp
 	$(call layout,rdh_top,repair,func,4_1_repair,SLICE_BUILD=$(SLICE))
 
 $(TOP)/4_1_repair.%.timing.rpt: $(TOP)/4_1_repair.odb $(TOP_SDC) flow/rdh_top/timing.tcl
 	$(call layout,rdh_top,timing,$*,4_1_repair.$*.timing,SLICE_BUILD=$(SLICE) FLOW_STAGE=4_1_repair)
+
+$(TOP)/4_1_repair.png: $(TOP)/4_1_repair.def flow/picture.tcl
+	$(call picture,rdh_top,$(SLICE_LEFS) $(SLICE)/rdh_slice.lef,800,clk clock_*)
+$(TOP)/4_1_repair.def: $(TOP)/4_1_repair.odb

@@ -49,6 +49,8 @@ proc swap_scan_flops {enable_port} {
 # trace a flop's clock back through buffers and clock gates to its port
 proc clock_port {inst} {
   set net [net_of $inst CLK]
+  if {$net eq "NULL"} { set net [net_of $inst clk] }
+  if {$net eq "NULL"} { return "" }
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
@@ -132,4 +134,65 @@ proc stitch_scan_chains {clock chains first_stage_pattern} {
   }
   puts "scan: $clock chains of [join $lengths {, }] flops"
   return $lengths
+}
+
+# the chain's clock behind a scan pin: through the buffers that placement
+# may have put between the pin and the flop or hardened block that the
+# chain starts or ends at
+proc chain_clock {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_scan_flop $inst]} { return [clock_port $inst] }
+    set forward [$iterm isInputSignal]
+    set net [net_of $inst [expr {$forward ? "Y" : "A"}]]
+    if {$net eq "NULL"} { return "" }
+    set next ""
+    foreach other [$net getITerms] {
+      if {$forward ? [$other isInputSignal] : [$other isOutputSignal]} { set next $other }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+
+# a scan flop beside a scan pin, on its chain's clock, which takes the pin's
+# side of the chain one stage further; its data and scan inputs share the
+# one net, so that it is the same register in every mode
+proc add_scan_pin_flop {port enable_port master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set outer [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set inner [odb::dbNet_create $block ${name}_stage]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_flop]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set moved {}
+    foreach iterm [$outer getITerms] { lappend moved $iterm }
+    foreach iterm $moved { $iterm disconnect; $iterm connect $inner }
+    set clock [chain_clock [lindex $moved 0]]
+    foreach pin {D SI} { [$flop findITerm $pin] connect $outer }
+    [$flop findITerm QN] connect $inner
+  } else {
+    foreach iterm [$outer getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    $driver disconnect
+    $driver connect $inner
+    set clock [chain_clock $driver]
+    foreach pin {D SI} { [$flop findITerm $pin] connect $inner }
+    [$flop findITerm QN] connect $outer
+  }
+  if {$clock eq ""} { error "scan: no clock behind $port" }
+  [$flop findITerm CLK] connect [port_net $clock]
+  [$flop findITerm SE] connect [port_net $enable_port]
+
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_llx + 1.0), $core_urx - 2.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_lly + 1.0), $core_ury - 1.0)}]
+  $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $flop setPlacementStatus PLACED
+  return $clock
 }

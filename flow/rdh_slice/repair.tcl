@@ -12,6 +12,10 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan_en is held constant in each mode, so its own paths to the scan
+# enables need no timing repair; its fanout is still buffered for slew
+set_false_path -from [get_ports scan_en]
+
 # setup, then hold
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5

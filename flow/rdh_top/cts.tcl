@@ -1,27 +1,199 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/clock.tcl
 
 set build $::env(FLOW_BUILD)
 read_db $build/3_place.odb
 read_constraints
 set_upper_layer_rc
 
-# trial clock tree
-# SLVT buffers on M4 to M7 with the clock's wire estimate on M5; the
-# slices' clock pins are sinks beside the spine's own registers
-set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# clock cells and wires
+# SLVT buffers build the trunk and the leaves; clock wires are estimated on
+# M6 and M5, and the trunk nets get twice the width and spacing
 unset_dont_use [get_lib_cells */BUFx*_SL]
 set_routing_layers -signal M2-M7 -clock M4-M7
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 60
+set_wire_rc -clock -layers {M6 M5}
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+# repeaters stand up to 160 um apart on the wide trunk, where half that
+# span put the slice pins 34 ps later for the extra buffer delays
+set repeater_span 160.0
+
+# spine
+# the rows stand in the spine alone
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_bottom inf
+set spine_top -inf
+foreach row [$block getRows] {
+  set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin] / double($dbu))}]
+  set spine_top [expr {max($spine_top, [[$row getBBox] yMax] / double($dbu))}]
+}
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+lassign [core_box] core_llx core_lly core_urx core_ury
+
+# sinks of the core clock
+# the slices' clock pins go to the taps; every other sink joins the leaf
+# of the nearest column
+set clock_net [port_net clk]
+set slice_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} { error "clock: [[$iterm getInst] getName] drives clk" }
+  if {[[[$iterm getInst] getMaster] isBlock]} { lappend slice_pins $iterm } else { lappend sinks $iterm }
+}
+foreach iterm [concat $slice_pins $sinks] {
+  $iterm disconnect
+}
+
+# columns
+# the two slices of a column share the x of their clock pins
+set columns [dict create]
+foreach iterm $slice_pins {
+  lassign [iterm_center $iterm] x y
+  dict lappend columns [expr {round($x)}] $iterm
+}
+set tap_xs [lsort -real [dict keys $columns]]
+if {[llength $tap_xs] != 4} { error "clock: slice clock pins stand in [llength $tap_xs] columns, not 4" }
+set center_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs 3]) / 2.0}]
+set west_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs 1]) / 2.0}]
+set east_x [expr {([lindex $tap_xs 2] + [lindex $tap_xs 3]) / 2.0}]
+
+# trunk
+# clk enters at the southwest corner and runs north in the west margin to
+# the entry buffer at the spine's west end, then east along the spine to its
+# centre a little above the middle, clear of the H-tree's line; the margin
+# has no rows, so the 150 um from the corner to the spine has no repeater
+set trunk_y [expr {$spine_middle + 4.0}]
+set entry [clock_buffer clock_entry $trunk_buffer $clock_net [expr {$core_llx + 1.0}] $trunk_y]
+set center [clock_run clock_trunk $trunk_buffer $entry [expr {$core_llx + 1.0}] $center_x $trunk_y $repeater_span]
+
+# h-tree
+# equal runs from the centre to the middle of each half, and from there to
+# the two column taps of that half
+set branch_net(west) [clock_run clock_west $trunk_buffer $center $center_x $west_x $spine_middle $repeater_span]
+set branch_net(east) [clock_run clock_east $trunk_buffer $center $center_x $east_x $spine_middle $repeater_span]
+set branch_x(west) $west_x
+set branch_x(east) $east_x
+set leaf_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $tap_xs $column]
+  set half [expr {$column < 2 ? "west" : "east"}]
+  set tap [clock_run clock_tap$column $tap_buffer $branch_net($half) $branch_x($half) $x $spine_middle $repeater_span]
+  foreach iterm [dict get $columns [expr {round($x)}]] {
+    $iterm connect $tap
+  }
+  set leaf($column) [clock_buffer clock_leaf$column $leaf_buffer $tap $x [expr {$spine_middle - 4.0}]]
+  lappend leaf_nets $leaf($column)
+}
+
+proc nearest_column {x} {
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $::tap_xs $column]) < abs($x - [lindex $::tap_xs $nearest])} { set nearest $column }
+  }
+  return $nearest
+}
+foreach iterm $sinks {
+  lassign [iterm_center $iterm] x y
+  $iterm connect $leaf([nearest_column $x])
+}
+
+# the trunk is placed, fixed and routed wide
+detailed_placement
+set trunk_names {clock_entry clock_trunk_* clock_west_* clock_east_* clock_tap*}
+foreach inst [get_cells $trunk_names] {
+  [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
+}
+foreach net [get_nets [concat clk $trunk_names]] {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+
+# leaves
+# the gates' own trees come first, so that the leaves see the time behind
+# each gate and balance gated registers against free ones; a gated net left
+# out would get no tree
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set leaf_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_buffers \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -clk_nets [concat [lmap net $leaf_nets { $net getName }] hclk] -root_buf $leaf_buffer \
+  -buf_list $leaf_buffers -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# balance to the slices
+# each column's top flops should see the edge when the slice flops behind
+# its taps do, that is the tap's slice pins plus the slice's own tree as its
+# slow view gives it, and no earlier than the latest column, since port
+# budgets count from the mean of all; delay buffers ahead of a leaf close
+# the difference
+read_constraints 1
+set_upper_layer_rc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
+set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2}]
+set delay_buffer BUFx2_ASAP7_75t_R
+array set registers {0 {} 1 {} 2 {} 3 {}}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || [clock_port $inst] ne "clk"} continue
+  lassign [inst_center $inst] x y
+  lappend registers([nearest_column [expr {$x / double($dbu)}]]) [get_pins [$inst getName]/CLK]
+}
+set latest 0.0
+for {set column 0} {$column < 4} {incr column} {
+  if {[llength $registers($column)]} { set latest [expr {max($latest, [mean_arrival $registers($column)])}] }
+}
+for {set column 0} {$column < 4} {incr column} {
+  set pins [lmap iterm [dict get $columns [expr {round([lindex $tap_xs $column])}]] {
+    get_pins [[$iterm getInst] getName]/clk
+  }]
+  set target [expr {max([mean_arrival $pins] + $slice_tree, $latest)}]
+  set leaf_input [[$block findInst clock_leaf$column] findITerm A]
+  lassign [iterm_center $leaf_input] x y
+  for {set count 0} {$count < 16 && [llength $registers($column)]} {incr count} {
+    set short [expr {$target - [mean_arrival $registers($column)]}]
+    if {$short < 8.0} break
+    set tap [$leaf_input getNet]
+    $leaf_input disconnect
+    $leaf_input connect [clock_buffer clock_delay${column}_$count $delay_buffer $tap $x $y]
+    estimate_parasitics -placement
+  }
+  puts [format "clock: column %d taps at %.1f ps, leaf target %.1f ps, %d delay buffers" \
+    $column [mean_arrival $pins] $target $count]
+}
 set_dont_use [get_lib_cells */*_SL]
 detailed_placement
 check_placement
+
+# later repairs leave the trunk and the delay buffers as they are
+set_dont_touch [get_cells [concat $trunk_names clock_delay*]]
+set_dont_touch [get_nets [concat clk $trunk_names clock_delay*]]
 save_stage 4_cts
 
 # insertion delay and skew
-read_constraints 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $build/4_cts.clock.rpt
+set all_slice_pins [get_pins -of_objects [get_cells -filter "ref_name == rdh_slice" *] -filter "name == clk"]
+set all_registers {}
+set stream [open $build/4_cts.clock.rpt a]
+puts $stream "\nclock structure, late arrival from the clk pin with derates (ps)"
+lassign [spread [late_arrivals $all_slice_pins]] first mean last
+puts $stream [format "slice clock pins          %6.1f to %6.1f, spread %5.1f" $first $last [expr {$last - $first}]]
+puts $stream [format "slice tree, by its view   %6.1f to %6.1f, without derates" $slice_tree_early $slice_tree_late]
+for {set column 0} {$column < 4} {incr column} {
+  if {![llength $registers($column)]} continue
+  lassign [spread [late_arrivals $registers($column)]] low mean high
+  puts $stream [format "column %d top flops        %6.1f to %6.1f, mean %6.1f, %5d flops" $column $low $high $mean [llength $registers($column)]]
+  set all_registers [concat $all_registers $registers($column)]
+}
+lassign [spread [late_arrivals $all_registers]] low mean high
+puts $stream [format "top flops                 %6.1f to %6.1f, spread %5.1f" $low $high [expr {$high - $low}]]
+close $stream
 report_cell_kinds $build/4_cts.cells.rpt
 report_stage_timing $build/4_cts.func.timing.rpt

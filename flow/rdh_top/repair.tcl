@@ -1,3 +1,4 @@
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
 set build $::env(FLOW_BUILD)
@@ -11,6 +12,10 @@ read_constraints 1
 set_upper_layer_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan_en is held constant in each mode, so its own paths to the scan
+# enables need no timing repair; its fanout is still buffered for slew
+set_false_path -from [get_ports scan_en]
 
 # setup, then hold
 repair_timing -setup -setup_margin 10

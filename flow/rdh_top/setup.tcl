@@ -6,12 +6,17 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/lib/checks.tcl
 
 set design rdh_top
-read_kit {LVT RVT} {}
+# the repair step loads the slow and fast corners, the others the slow one
+if {![info exists corners]} { set corners slow }
+read_kit {LVT RVT} {} $corners
 
-# hardened slice: abstract and slow view of its trial tree
+# hardened slice: abstract and the timing view of each corner
 set slice_build $::env(SLICE_BUILD)
 read_lef $slice_build/rdh_slice.lef
-read_liberty $slice_build/rdh_slice_SS.lib
+foreach corner $corners {
+  set view $slice_build/rdh_slice_[dict get {slow SS typical TT fast FF} $corner].lib
+  if {[llength $corners] > 1} { read_liberty -corner $corner $view } else { read_liberty $view }
+}
 
 # the platform gives M8 and M9 no resistance, which the grid's drop
 # analysis needs; the figures are those of the extraction rules

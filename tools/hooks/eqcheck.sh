@@ -7,7 +7,7 @@ block=$1
 build=$2
 netlist=$3
 rtl=$4
-work=$build/eqcheck
+work=$build/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
 
