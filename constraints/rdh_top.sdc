@@ -102,10 +102,12 @@ if {$scan_free} {
 
 # reset inputs
 set budget [expr {$mode eq "func" ? 500 : 3000}]
-set_input_delay {*}$core -max $budget [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric -max $budget [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# the reset pins are bounded by the crossing limit below, so their delay counts
+# from the clock edge at the pin and not from the mean arrival at the registers
+set_input_delay -clock clk -max $budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock hclk -max $budget [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
 if {$mode eq "shift"} {
     # the tester holds both resets inactive while the chains shift
     set_case_analysis 1 [get_ports {rst_n hresetn}]

@@ -1,47 +1,75 @@
 #!/usr/bin/env bash
-# every step runs even after a failure, so one landing shows all that is broken
+# every step runs even after a failure, so one landing shows all that is broken;
+# the two function checks run beside the flow
 set -u
 cd "$(dirname "$0")/.."
 
+mkdir -p build/ci
 passed=0
 failed=0
 failures=()
+
+record() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($seconds s)"
+  fi
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
+  "$@"
+  record "$name" $? $((SECONDS - start))
 }
 
+# a sign-off run passes when its verdict is PASS, OPEN or PARTIAL and it exits 0
 signoff_step() {
   local log=$1
   shift
-  signoff run "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || return 1
   return "$status"
 }
 
-mkdir -p build/ci
+# function checks in the background
+function_checks=lock,design,bench,mutants
+start=$SECONDS
+signoff_step build/ci/slice_function.log signoff/rdh_slice.toml --only $function_checks --out build/ci/slice_function > /dev/null &
+slice_job=$!
+signoff_step build/ci/top_function.log signoff/rdh_top.toml --only $function_checks --out build/ci/top_function > /dev/null &
+top_job=$!
 
-step "slice function" signoff_step build/ci/slice_function.log signoff/rdh_slice.toml --only "${SLICE_CHECKS:-lock,design,bench}" --out build/ci/slice_function
-step "top function" signoff_step build/ci/top_function.log signoff/rdh_top.toml --only "${TOP_CHECKS:-lock,design,bench}" --out build/ci/top_function
-step "slice flow to global placement" make ci-flow
+# layout of the slice and the top's netlist
+step "slice flow to placement" make ci-flow
 step "slice equivalence" make equivalence-slice
 step "floorplan and scan targets" make check-floorplan
-step "floorplan check fails on a bad input" make check-floorplan-bad
-step "slice early sign-off" signoff_step build/ci/slice_early.log signoff/rdh_slice.toml --early build/rdh_slice/3_place.def
+step "floorplan check rejects bad inputs" make check-floorplan-bad
+step "slice early sign-off" signoff_step build/ci/slice_early.log signoff/rdh_slice.toml --early build/rdh_slice/3_place.def --out build/ci/slice_early
 step "top synthesis" make top-synth
-step "top early sign-off" signoff_step build/ci/top_early.log signoff/rdh_top.toml --early build/rdh_top/1_synth.v
+step "top early sign-off" signoff_step build/ci/top_early.log signoff/rdh_top.toml --early build/rdh_top/1_synth.v --out build/ci/top_early
+
+wait $slice_job
+status=$?
+echo "=== slice function"
+cat build/ci/slice_function.log
+record "slice function" $status $((SECONDS - start))
+wait $top_job
+status=$?
+echo "=== top function"
+cat build/ci/top_function.log
+record "top function" $status $((SECONDS - start))
 
 echo
 for name in "${failures[@]}"; do
