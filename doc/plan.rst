@@ -125,21 +125,27 @@ The slice outline follows from its area at the 52% utilisation of the
 requirements. Utilisation counts placed standard cells, taps included, and
 macros over the core area.
 
-==============================================  ============
-Item                                            Area (um2)
-==============================================  ============
-two slab banks, 2 x 33.25 x 46.80               3,112
-two list banks, 2 x 16.72 x 42.00               1,404
-standard cells after tree, repair and scan      about 3,600
-total                                           about 8,120
-core at 52%                                     about 15,600
-==============================================  ============
+==============================================  ============  ============
+Item                                            Planned       Measured
+==============================================  ============  ============
+two slab banks, 2 x 33.25 x 46.80 (um2)         3,112         3,112
+two list banks, 2 x 16.72 x 42.00 (um2)         1,404         1,404
+standard cells and taps (um2)                   about 3,600   5,766
+placed cells, taps aside                        24,000        31,599
+core at 52% (um2)                               about 15,600  19,584
+side of the square core and die (um)            125           142.2
+==============================================  ============  ============
 
-A square of 125 um gives 15,625 um2. The standard-cell estimate assumes 24,000
-placed cells of about 0.15 um2, with scan (about 12%), the clock tree and
-repair (about 10%) and 2,000 to 3,400 hold buffers at the SRAM inputs. The
-outline is frozen with the RTL at the size at which the routed slice is at 52%
-within one point.
+The planned figures assumed 24,000 placed cells of about 0.15 um2. The first
+synthesis gave 35,585 cells at ``MATCH_WINDOW`` = 8 and 28,629 at 4, because
+the halo rows, the row cache, the queue, the range-bin index and the windows
+that this plan asks for hold about 9,000 flops whatever the window size.
+``MATCH_WINDOW`` is therefore 4, the value that comes nearest the planned
+count. The measured column is from run ``second-placement`` after the trial
+tree and repair, at 52.2% utilisation. The outline is set from the scan
+netlist's area, the measured growth to repair (4.4%) and the macros at 52%,
+and is frozen with the RTL once the routed slice confirms it within one
+point.
 
 In the slice as placed in the lower row, every port sits on the north edge,
 which faces the spine, with the clock pin at its middle. The slab banks stand
@@ -152,14 +158,14 @@ M6.
 Top
 ~~~
 
-============================  ========================================  ==========
-Dimension                     Derivation                                Value (um)
-============================  ========================================  ==========
-width                         4 slices of 125, 3 channels of 8, margins  about 535
-height                        2 slices of 125, spine, margins           about 300
-spine height                  wires and the shared cells                about 40
-channel between slices        at most 12, planned                       8
-============================  ========================================  ==========
+============================  ==========================================  ==========
+Dimension                     Derivation                                  Value (um)
+============================  ==========================================  ==========
+width                         4 slices of 142.2, 3 channels of 8, margins  603.6
+height                        2 slices of 142.2, spine, margins           335.7
+spine height                  wires and the shared cells                  about 40
+channel between slices        at most 12, planned                         8
+============================  ==========================================  ==========
 
 Two rows of four slices are mirrored about the horizontal spine. The upper row
 is placed MX, so that its ports face south. Channels hold no standard cells,
@@ -195,7 +201,10 @@ skew                               10 ps between slice pins     70 ps       80 p
 
 The slice's port registers hang on one branch of its tree, and the top flops
 that talk to a slice hang on that column's tap. The top's own flops are
-balanced to the slice latency that the slice's timing views give.
+balanced to the slice latency that the slice's timing views give. The top's
+clock pin sits at the lowest place of the west edge, and the margin west of
+the lower row has no rows, so the run from the pin to the spine has no
+repeater.
 
 Power grid and IR drop
 ----------------------
@@ -243,19 +252,20 @@ contention. The worst case without contention is an isolated peak that
 fetches three rows and whose neighbourhood holds ``MATCH_WINDOW`` records that
 the store does not hold.
 
-=====================================================  ======
-Path                                                   Cycles
-=====================================================  ======
-``s_axis`` register and distributor                    2
-spine, one midpoint stage in one direction             1
-slice input register                                   1
-matcher: index, eight reads, read register, compare    14
-suppressor                                             2
-slice output register                                  1
-stitcher                                               1
-merger and ``m_axis`` register                         2
-total                                                  24
-=====================================================  ======
+=====================================================  ==============  ==========
+Path                                                   Planned (W=8)   W=4
+=====================================================  ==============  ==========
+``s_axis`` register and distributor                    2               2
+spine, one midpoint stage in one direction             1               1
+slice, input register to output register               18              14
+stitcher, merger and ``m_axis`` register               3               4
+total                                                  24              21
+=====================================================  ==============  ==========
+
+The slice takes 10 cycles plus cycles(p) for an isolated peak, 14 for W
+fresh records. The measured total of 21 cycles is the bench's
+``FIGURE latency_cycles`` of the ``latency`` run. The merger registers its
+eight stitch decisions, which costs one cycle more than planned.
 
 Inputs reach columns 0 and 1 directly and columns 2 and 3 through the midpoint
 stage. Outputs of columns 0 and 1 pass the midpoint stage and those of columns
@@ -265,7 +275,16 @@ Verification
 ------------
 
 The reference model (``tb/rdh_model_pkg.sv``) is a SystemVerilog package
-written from the Interface specification. The self-checking top-level
+written from the Interface specification. The workload run has two phases.
+In the first, every slice matches full windows on toggling data at the
+highest rate one input port allows, and the run gives ``peak_rate_pct``
+(peak beats taken over the cycles from the first peak offered to the last
+taken) and ``detection_rate_pct`` (detection beats over the cycles from the
+first to the last detection, with ``m_axis_tready`` high). In the second,
+slice 0 takes 224 peaks back to back, each with W candidates in every gate,
+so it matches a full window every cycle. The slice's power is taken from the
+second phase and counts for each of the eight copies at the top, and the
+top's own power from the first. The self-checking top-level
 testbench calls it, and the slice is tested where it stands in the top. The
 bench has at most twelve runs, each with a watchdog. The review findings and
 the run that covers each are listed in the design review table.

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner with the 5% derate and 30 ps uncertainty, from placement estimates
+unless the stage says otherwise. Cells exclude taps. A record of each run is
+in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - first-placement
+     - slice
+     - trial tree and repair
+     - +30.5
+     - 0
+     - met (SS, FF)
+     - 23 edges (trial global route)
+     - not routed
+     - 31,191
+     - first_placement.rst
+   * - first-placement
+     - top
+     - trial tree and repair
+     - -267
+     - -45,273
+     - met (SS only)
+     - 18 edges (trial global route)
+     - not routed
+     - 40,582
+     - first_placement.rst
+   * - second-placement
+     - slice
+     - trial tree and repair
+     - +31.1
+     - 0
+     - met (SS, FF)
+     - not routed
+     - not routed
+     - 31,599
+     - second_placement.rst
+   * - second-placement
+     - top
+     - trial tree and repair
+     - -47.1
+     - -87.2
+     - met (SS, FF)
+     - not routed
+     - not routed
+     - 28,841
+     - second_placement.rst
