@@ -447,93 +447,142 @@ module rdh_merger #(
     end
   end
 
-  // output slots, where slot 0 drives the port so that m_axis_tready only shifts them
-  logic [3:0]       slot_valid;
-  logic [3:0]       slot_last;
-  logic [3:0]       slot_chirp;
-  logic [3:0][83:0] slot_low;
-  logic [3:0][11:0] slot_sequence;
-  logic [3:0]       slot_clk;
-  logic [3:0]       slot_load;
-  logic [3:0]       slot_take;
-  logic [3:0]       shifted_valid;
-  logic             pop;
-  logic             push;
-  logic [15:0]      frame_out;
+  // output beats are {last, chirp, sequence number, low bits}
+  logic        push;
+  logic [97:0] beat;
 
-  assign pop = slot_valid[0] && m_axis_tready;
   assign push = push_detection || push_trailer;
-  assign shifted_valid = pop ? {1'b0, slot_valid[3:1]} : slot_valid;
+  assign beat = {judge_trailer, beat_chirp, beat_sequence, beat_low};
 
-  always_comb begin
-    output_count = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      output_count = output_count + {2'd0, slot_valid[i]};
-      slot_take[i] = push && !shifted_valid[i] && (i == 0 || shifted_valid[i - 1]);
-      slot_load[i] = slot_take[i] || pop && i < 3 && slot_valid[(i + 1) % 4];
-    end
-  end
+  // output queue, for beats that the skid slot cannot take yet
+  logic             queue_write;
+  logic             queue_read;
+  logic             queue_empty;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       queue_count;
+  logic [1:0]       queue_clk;
+  logic [1:0][97:0] queue_entry;
+
+  assign queue_empty = queue_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid <= 4'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      queue_count <= 2'd0;
     end else begin
-      slot_valid <= shifted_valid | slot_take;
+      if (queue_write) begin
+        write_pointer <= !write_pointer;
+      end
+      if (queue_read) begin
+        read_pointer <= !read_pointer;
+      end
+      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gen_slot
-    logic        last;
-    logic        chirp;
-    logic [83:0] low;
-    logic [11:0] sequence_number;
-    logic        shift_in;
+  for (genvar i = 0; i < 2; i++) begin : gen_queue_entry
+    logic [97:0] data;
 
-    // slot 3 only ever takes a new beat
-    assign shift_in = i < 3 && !slot_take[i];
-
-    rdh_clock_gate u_slot_gate (
+    rdh_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (slot_load[i]),
+      .enable    (queue_write && write_pointer == 1'(i)),
       .scan_en   (scan_en),
-      .gated_clk (slot_clk[i])
+      .gated_clk (queue_clk[i])
     );
 
-    always_ff @(posedge slot_clk[i]) begin
-      if (shift_in) begin
-        last <= slot_last[(i + 1) % 4];
-        chirp <= slot_chirp[(i + 1) % 4];
-        low <= slot_low[(i + 1) % 4];
-        sequence_number <= slot_sequence[(i + 1) % 4];
-      end else begin
-        last <= judge_trailer;
-        chirp <= beat_chirp;
-        low <= beat_low;
-        sequence_number <= beat_sequence;
-      end
+    always_ff @(posedge queue_clk[i]) begin
+      data <= beat;
     end
 
-    assign slot_last[i] = last;
-    assign slot_chirp[i] = chirp;
-    assign slot_low[i] = low;
-    assign slot_sequence[i] = sequence_number;
+    assign queue_entry[i] = data;
+  end
+
+  // skid stage: the port register and a skid slot behind it. The stage takes a beat whenever the
+  // skid slot is empty, so the queue and every clock-gate enable depend on flops alone, and
+  // m_axis_tready only reaches the port register's input mux and the valid flops.
+  logic         offer_valid;
+  logic [97:0]  offer_beat;
+  logic [15:0]  offer_frame;
+  logic         take;
+  logic [15:0]  frame_number;
+  logic         skid_valid;
+  logic         skid_clk;
+  logic [97:0]  skid_beat;
+  logic [15:0]  skid_frame;
+  logic         port_valid;
+  logic         port_clk;
+  logic [97:0]  port_beat;
+  logic [15:0]  port_frame;
+  logic [97:0]  fill_beat;
+  logic [15:0]  fill_frame;
+  logic [97:0]  held_beat;
+  logic [15:0]  held_frame;
+
+  assign offer_valid = push || !queue_empty;
+  assign offer_beat = queue_empty ? beat : queue_entry[read_pointer];
+  assign take = offer_valid && !skid_valid;
+  assign queue_read = !queue_empty && !skid_valid;
+  assign queue_write = push && !(queue_empty && !skid_valid);
+  assign output_count = {1'b0, queue_count} + {2'd0, port_valid} + {2'd0, skid_valid};
+
+  // the frame number of a detection counts the trailers that entered the stage before it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_number <= 16'd0;
+    end else if (take && offer_beat[97]) begin
+      frame_number <= frame_number + 16'd1;
+    end
+  end
+
+  assign offer_frame = offer_beat[97] ? 16'd0 : frame_number;
+
+  rdh_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (take && port_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= offer_beat;
+    skid_frame <= offer_frame;
+  end
+
+  assign fill_beat = skid_valid ? skid_beat : offer_beat;
+  assign fill_frame = skid_valid ? skid_frame : offer_frame;
+  assign held_beat = port_valid ? port_beat : fill_beat;
+  assign held_frame = port_valid ? port_frame : fill_frame;
+
+  rdh_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (skid_valid || take),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  // m_axis_tready arrives late, so it selects the last mux in front of each flop
+  always_ff @(posedge port_clk) begin
+    port_beat <= m_axis_tready ? fill_beat : held_beat;
+    port_frame <= m_axis_tready ? fill_frame : held_frame;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      frame_out <= 16'd0;
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
       trailer_sent <= 1'b0;
     end else begin
-      if (pop && slot_last[0]) begin
-        frame_out <= frame_out + 16'd1;
-      end
-      trailer_sent <= pop && slot_last[0];
+      port_valid <= m_axis_tready ? skid_valid || take : port_valid || take;
+      skid_valid <= m_axis_tready ? 1'b0 : skid_valid || take && port_valid;
+      trailer_sent <= m_axis_tready && port_valid && port_beat[97];
     end
   end
 
-  assign m_axis_tvalid = slot_valid[0];
-  assign m_axis_tlast = slot_last[0];
-  assign m_axis_tuser = {slot_chirp[0], slot_last[0]};
-  assign m_axis_tdata = {slot_last[0] ? 16'd0 : frame_out, 4'd0, slot_sequence[0], 12'd0, slot_low[0]};
+  assign m_axis_tvalid = port_valid;
+  assign m_axis_tlast = port_beat[97];
+  assign m_axis_tuser = {port_beat[96], port_beat[97]};
+  assign m_axis_tdata = {port_frame, 4'd0, port_beat[95:84], 12'd0, port_beat[83:0]};
 
 endmodule
