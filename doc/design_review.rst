@@ -21,8 +21,8 @@ requirements.
        candidates each need more cycles than the requirements' rate rule.
      - serious
      - The slice rule is max(1 + rows, ceil(n/W), k). The requirements' rule
-       holds for k <= 1. The fresh-record case is a stated deviation, worst
-       case 16 cycles a peak.
+       holds for k <= 1. The fresh-record case is a stated deviation: a peak
+       whose whole neighbourhood is fresh takes n cycles.
      - ``dense``
    * - DR-2
      - An isolated peak whose candidates lie behind 40 stale records waits for
@@ -159,10 +159,12 @@ requirements.
      - The workload exercises each matcher about one cycle in eight, so the
        slice IR analysis sees an eighth of the worst activity.
      - serious
-     - Open. The workload as specified cannot feed one slice a full window
-       every cycle through one input port. The activity of a slice-alone
-       run at full rate, applied to all eight slices, is the planned fix.
-     - pending, see the sign-off open items
+     - The workload's second phase sends 224 peaks back to back into slice 0,
+       each with W candidates in every gate, so that slice matches a full
+       window every cycle. The slice's power is taken from that phase and
+       counts for each of the eight copies at the top.
+     - ``workload`` (second phase); the IR analysis at both levels, not run
+       yet
    * - SR-5
      - An AHB-Lite write in the first cycle after ``hresetn`` rises is lost
        while the register file is still in reset.
