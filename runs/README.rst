@@ -59,3 +59,13 @@ in the file named in the last column.
      - not routed
      - 28,841
      - second_placement.rst
+   * - third-placement
+     - top
+     - trial tree and repair
+     - +7.6
+     - 0
+     - +22.4
+     - not routed
+     - not routed
+     - 28,632
+     - third_placement.rst
