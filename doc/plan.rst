@@ -158,14 +158,14 @@ M6.
 Top
 ~~~
 
-============================  ==========================================  ==========
-Dimension                     Derivation                                  Value (um)
-============================  ==========================================  ==========
-width                         4 slices of 142.2, 3 channels of 8, margins  603.6
-height                        2 slices of 142.2, spine, margins           335.7
-spine height                  wires and the shared cells                  about 40
-channel between slices        at most 12, planned                         8
-============================  ==========================================  ==========
+============================  ============================================  ==========
+Dimension                     Derivation                                    Value (um)
+============================  ============================================  ==========
+width                         4 slices of 142.2, 3 channels of 8, margins   603.6
+height                        2 slices of 142.2, spine, margins             335.7
+spine height                  wires and the shared cells                    about 40
+channel between slices        at most 12, planned                           8
+============================  ============================================  ==========
 
 Two rows of four slices are mirrored about the horizontal spine. The upper row
 is placed MX, so that its ports face south. Channels hold no standard cells,
