@@ -42,7 +42,11 @@ Port                               Dir    Clock        Use
 
 Scan chains 4k to 4k+3 belong to slice k. Chains 32 and 33 hold the top's
 ``clk`` flops and chain 34 its ``hclk`` flops. The RTL ties ``scan_out`` low.
-The chains are stitched after placement.
+The chains are stitched after placement. At the top, each chain has one more
+flop beside its ``scan_in`` pin and one beside its ``scan_out`` pin, on the
+chain's clock, so the long wires between the pins and the slices get a whole
+cycle. A chain therefore shifts two more bits than it has flops inside. The scan
+flops have only an inverted output, so the data inverts at every stage.
 
 Input stream
 ------------
