@@ -44,7 +44,7 @@ signoff_step() {
 }
 
 # function checks in the background
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 start=$SECONDS
 signoff_step build/ci/slice_function.log signoff/rdh_slice.toml --only $function_checks --out build/ci/slice_function > /dev/null &
 slice_job=$!
