@@ -241,6 +241,7 @@ package rdh_model_pkg;
     int det_seq[SLICES][$];
     int slice_of[];
     bit kept[];
+    bit resolved[];
     int cycles[];
     int fetched[];
     int fresh[];
@@ -367,6 +368,7 @@ package rdh_model_pkg;
       e.peak_count = f.peaks.size();
       e.slice_of = new[f.peaks.size()];
       e.kept = new[f.peaks.size()];
+      e.resolved = new[f.peaks.size()];
       e.cycles = new[f.peaks.size()];
       e.fetched = new[f.peaks.size()];
       e.fresh = new[f.peaks.size()];
@@ -477,6 +479,7 @@ package rdh_model_pkg;
         end
         u = found ? v + best_h * span : v;
         h_out = found ? best_h : 0;
+        e.resolved[i] = found;
         if (found) begin
           e.resolved_count++;
         end

@@ -97,4 +97,115 @@ package rdh_tb_stimulus_pkg;
     end
   endfunction
 
+  // rows 0 to last_row only, so the frame is short and counts one format error
+  function automatic frame_c short_frame(bit chirp, int last_row);
+    frame_c f;
+    f = random_frame(chirp);
+    f.rows_before = 2 * (last_row + 1);
+    return f;
+  endfunction
+
+  // a track index fixes a beam and a true velocity; with the azimuth gate at 0 a probe finds
+  // only the record of the frame before that shares its index
+  function automatic int track_velocity(int index);
+    return (index * 1373) % 8801 - 4400;
+  endfunction
+
+  function automatic peak_t track_peak(int r, int index, config_t c, bit chirp, int m);
+    return make_peak(r, index % BEAMS, doppler_of(track_velocity(index), c, chirp), m);
+  endfunction
+
+  // one peak a bin over slice 0, on track index bin + shift; eight peaks of slice 1 at bins 64
+  // and 65 reach slice 0 as records between its peaks, and must leave its candidate store alone
+  function automatic frame_c track_frame(bit chirp, int shift, config_t c);
+    frame_c f;
+    int bin;
+    f = short_frame(chirp, SLICE_BINS + 2);
+    for (int r = 0; r < SLICE_BINS; r++) begin
+      f.peaks.push_back(track_peak(r, r + shift, c, chirp, 1000 + r));
+      if (r % 8 == 4) begin
+        bin = SLICE_BINS + r / 32;
+        f.peaks.push_back(track_peak(bin, bin + shift + BEAMS * (r / 8), c, chirp, 1100 + r));
+      end
+    end
+    return f;
+  endfunction
+
+  // four peaks a bin with beams four apart, so that slice 0 writes past the middle of its list bank
+  function automatic frame_c heavy_frame(bit chirp, int bin_count, config_t c);
+    frame_c f;
+    f = short_frame(chirp, bin_count);
+    for (int r = 0; r < bin_count; r++) begin
+      for (int j = 0; j < 4; j++) begin
+        f.peaks.push_back(track_peak(r, 1024 + BEAMS * (4 * r + j) + (r + 4 * j) % BEAMS, c, chirp, 2000 + r));
+      end
+    end
+    return f;
+  endfunction
+
+  // peaks at bin 63 in every beam, each on the edge of a range offset step: with rows 62 to 64 at
+  // n - 3, n + 2 and n the offset is 3, and any other value of bin 64 moves it
+  function automatic frame_c halo_frame(bit chirp, int halo[BEAMS]);
+    frame_c f;
+    f = short_frame(chirp, SLICE_BINS);
+    for (int a = 0; a < BEAMS; a++) begin
+      f.image[SLICE_BINS-2][a] = halo[a] - 3;
+      f.image[SLICE_BINS-1][a] = halo[a] + 2;
+      f.image[SLICE_BINS][a] = halo[a];
+      f.peaks.push_back(make_peak(SLICE_BINS - 1, a, 5 * a - 40, 3000 + a));
+    end
+    return f;
+  endfunction
+
+  // the suppressor window at every depth: a reference, fillers too weak to drop anything, then a
+  // peak at the edge of the gates; magnitudes grow from group to group, so only the reference
+  // can drop it
+  function automatic frame_c window_frame(bit chirp, config_t c, bit beam_high);
+    frame_c f;
+    int bin;
+    int group;
+    int steps;
+    f = short_frame(chirp, SLICE_BINS);
+    steps = c.hv / scale_of(c, chirp);
+    bin = 0;
+    group = 0;
+    for (int depth = 1; depth <= SUPPRESS_WINDOW; depth++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int a;
+        int d;
+        int m;
+        int sign;
+        int beam_sign;
+        peak_t p;
+        m = 1000 + 40 * group + random_in(0, 3);
+        a = beam_high ? random_in(9, 13) : random_in(2, 6);
+        sign = random_in(0, 1) ? 1 : -1;
+        beam_sign = random_in(0, 1) ? 1 : -1;
+        d = (sign > 0) ? random_in(-64, 62 - steps) : random_in(-63 + steps, 63);
+        f.peaks.push_back(make_peak(bin, a, d, m));
+        for (int j = 1; j < depth; j++) begin
+          f.peaks.push_back(make_peak(bin, random_in(0, 15), random_in(-64, 63), random_in(1, 9)));
+        end
+
+        // dropped after a gap, dropped right behind the fillers, or kept by one step
+        p = make_peak(bin, a + beam_sign * c.ha, d + sign * steps, m);
+        if (kind == 0) begin
+          p.r = bin + c.hr;
+          p.m = m - group % 2;
+        end else if (kind == 2) begin
+          case (group % 4)
+            0: p.r = bin + c.hr + 1;
+            1: p.a = a + beam_sign * (c.ha + 1);
+            2: p.d = d + sign * (steps + 1);
+            default: p.m = m + 1 + group % 2;
+          endcase
+        end
+        f.peaks.push_back(p);
+        bin = p.r;
+        group++;
+      end
+    end
+    return f;
+  endfunction
+
 endpackage

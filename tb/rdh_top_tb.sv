@@ -784,7 +784,73 @@ module rdh_top_tb;
     // slice 5: probes each bringing 2W fresh records, which fit the store
     dense_burst(group_frame(1, 320, 0));
     dense_burst(group_frame(0, 320, 1));
+    dense_lists();
   endtask
+
+  // slice 0: each probe finds its record only at one end of its neighbourhood, so that a wrong
+  // index entry, range gate or list word leaves it unresolved
+  task automatic dense_lists();
+    config_t c;
+    frame_c f;
+    expect_c e;
+    expect_c chain[$];
+    int steps[4] = '{-2, -2, 2, 2};
+    int shift;
+    wait_idle();
+    c = core_set;
+    c.ga = 0;
+    c.gr = 2;
+    commit_config(c);
+
+    // records at every bin, then probes two bins above and two bins below, in both banks
+    shift = 100;
+    timed_frame(track_frame(0, shift, core_set), e);
+    foreach (steps[i]) begin
+      shift += steps[i];
+      timed_frame(track_frame(!i[0], shift, core_set), e);
+      chain.push_back(e);
+    end
+
+    // range gate 5, probes five bins off
+    wait_input_drained();
+    c.gr = 5;
+    commit_config(c);
+    f = short_frame(1, SLICE_BINS);
+    for (int r = 1; r < SLICE_BINS; r += 4) begin
+      f.peaks.push_back(track_peak(r, shift + r + ((r % 8 == 1) ? -5 : 5), core_set, 1, 1500 + r));
+    end
+    timed_frame(f, e);
+    chain.push_back(e);
+
+    // range gate 0 over 192 records a frame, past the middle of both list banks
+    wait_input_drained();
+    c.gr = 0;
+    commit_config(c);
+    for (int i = 0; i < 3; i++) begin
+      timed_frame(heavy_frame(i[0], 48, core_set), e);
+      chain.push_back(e);
+    end
+    expect_resolved_count(chain, '{67, 64, 63, 63, 14, 0, 192, 192});
+  endtask
+
+  // alone in the top, so that a neighbourhood read afresh or a store that loses its place shows
+  // as time beyond the slice rate
+  task automatic timed_frame(frame_c f, output expect_c e);
+    wait_idle();
+    wait_cycles(40);
+    e = send_frame(f);
+    wait_idle();
+    check_burst("LISTS", e);
+  endtask
+
+  function automatic void expect_resolved_count(expect_c frames[$], int counts[]);
+    foreach (counts[i]) begin
+      if (frames[i].resolved_count != counts[i]) begin
+        fail($sformatf("model: frame %0d resolves %0d peaks, expected %0d", frames[i].number,
+                       frames[i].resolved_count, counts[i]));
+      end
+    end
+  endfunction
 
   // latency: isolated peaks, each alone in the top, each with W records that the store does not
   // hold, some behind many stale records, and three rows to fetch
