@@ -69,3 +69,13 @@ in the file named in the last column.
      - not routed
      - 28,632
      - third_placement.rst
+   * - slice-route-trial
+     - slice
+     - detailed route
+     - +28.6 (global route)
+     - 0
+     - -1.5 (global route)
+     - 0
+     - 2
+     - 31,599
+     - slice_route_trial.rst
