@@ -37,7 +37,7 @@ SRAM_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/faker
 # and clock gates other than the instantiated ones are barred
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-timing slice-cts slice-repair slice-views \
+.PHONY: all slice slice-grt slice-route slice-synth slice-floorplan slice-place slice-timing slice-cts slice-repair slice-views \
   top top-synth top-floorplan top-place top-timing top-cts top-repair ci-flow equivalence-slice check-floorplan check-floorplan-bad ci clean-slice clean-top
 
 all: slice top
@@ -50,6 +50,8 @@ slice-timing: $(SLICE)/3_place.func.timing.rpt $(SLICE)/3_place.shift.timing.rpt
 slice-cts: $(SLICE)/4_cts.odb
 slice-views: $(SLICE)/rdh_slice.lef
 slice-repair: $(SLICE)/4_1_repair.func.timing.rpt $(SLICE)/4_1_repair.shift.timing.rpt $(SLICE)/4_1_repair.png
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_2_route.odb
 
 top: top-repair top-timing
 top-synth: $(TOP)/1_synth.v

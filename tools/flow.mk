@@ -138,3 +138,16 @@ $(TOP)/4_1_repair.%.timing.rpt: $(TOP)/4_1_repair.odb $(TOP_SDC) flow/rdh_top/ti
 $(TOP)/4_1_repair.png: $(TOP)/4_1_repair.def flow/picture.tcl
 	$(call picture,rdh_top,$(SLICE_LEFS) $(SLICE)/rdh_slice.lef,800,clk clock_*)
 $(TOP)/4_1_repair.def: $(TOP)/4_1_repair.odb
+
+# slice routing: global route, then detailed route, which the make target
+# starts only after a global route without overflow
+$(SLICE)/grt.stamp: $(SLICE)/4_1_repair.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/grt.tcl FORCE
+	$(call stamp)
+$(SLICE)/5_1_grt.odb $(SLICE)/5_1_grt.congestion.rpt &: $(SLICE)/grt.stamp
+	$(call layout,rdh_slice,grt,func,5_1_grt)
+	@if grep -q GRT-9010 $(SLICE)/logs/5_1_grt.log; then grep -h GRT-9010 $(SLICE)/logs/5_1_grt.log; exit 1; fi
+
+$(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/route.tcl FORCE
+	$(call stamp)
+$(SLICE)/5_2_route.odb: $(SLICE)/route.stamp
+	$(call layout,rdh_slice,route,func,5_2_route)

@@ -37,6 +37,27 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 stack_macros fakeram7_64x256 west MY
 stack_macros fakeram_256x64 east R0
 
+# pins on tracks
+# on the core's edge the SRAM pins fall half an M4 pitch off the tracks,
+# where the router finds no access to them, so each stack moves up to the
+# next track
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridY] m4_origin m4_next
+set m4_pitch [expr {$m4_next - $m4_origin}]
+foreach inst [concat [instances_of fakeram7_64x256] [instances_of fakeram_256x64]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set shift [expr {($m4_pitch - ($center - $m4_origin) % $m4_pitch) % $m4_pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  $inst setPlacementStatus FIRM
+}
+
 # constraints
 # read after the swap so that exceptions land on the new pins
 read_constraints
