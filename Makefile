@@ -37,12 +37,12 @@ SRAM_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/faker
 # and clock gates other than the instantiated ones are barred
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*
 
-.PHONY: all slice slice-grt slice-route slice-synth slice-floorplan slice-place slice-timing slice-cts slice-repair slice-views \
+.PHONY: all slice slice-grt slice-route slice-final top-grt top-route top-final slice-synth slice-floorplan slice-place slice-timing slice-cts slice-repair slice-views \
   top top-synth top-floorplan top-place top-timing top-cts top-repair ci-flow equivalence-slice check-floorplan check-floorplan-bad ci clean-slice clean-top
 
 all: slice top
 
-slice: slice-repair slice-timing slice-views
+slice: slice-repair slice-timing slice-final slice-views
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
@@ -52,13 +52,17 @@ slice-views: $(SLICE)/rdh_slice.lef
 slice-repair: $(SLICE)/4_1_repair.func.timing.rpt $(SLICE)/4_1_repair.shift.timing.rpt $(SLICE)/4_1_repair.png
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_2_route.odb
+slice-final: $(SLICE)/6_final.gds $(SLICE)/6_final.png
 
-top: top-repair top-timing
+top: top-repair top-timing top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-timing: $(TOP)/3_place.func.timing.rpt $(TOP)/3_place.shift.timing.rpt $(TOP)/3_place.png
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 top-repair: $(TOP)/4_1_repair.func.timing.rpt $(TOP)/4_1_repair.shift.timing.rpt $(TOP)/4_1_repair.png
 
 # continuous integration

@@ -15,8 +15,9 @@ proc instances_of {master} {
 }
 
 # stack every instance of a macro master upward from the core's south edge,
-# in name order, flush with the west or east core edge
-proc stack_macros {master edge orient} {
+# in name order, flush with the west or east core edge, with a gap between
+# neighbours
+proc stack_macros {master edge orient {gap 0.0}} {
   lassign [core_box] core_llx core_lly core_urx core_ury
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set y $core_lly
@@ -26,7 +27,7 @@ proc stack_macros {master edge orient} {
     set x [expr {$edge eq "west" ? $core_llx : $core_urx - $width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $gap}]
   }
   return $y
 }

@@ -33,9 +33,11 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # memories
 # slab banks mirrored so that their pins face east into the decoder,
-# list banks unmirrored so that theirs face west into the matcher
-stack_macros fakeram7_64x256 west MY
-stack_macros fakeram_256x64 east R0
+# list banks unmirrored so that theirs face west into the matcher; abutted
+# banks left M4 spacing errors at the pins beside the seam, so two rows
+# separate them
+stack_macros fakeram7_64x256 west MY 0.54
+stack_macros fakeram_256x64 east R0 0.54
 
 # pins on tracks
 # on the core's edge the SRAM pins fall half an M4 pitch off the tracks,

@@ -18,7 +18,7 @@ set_false_path -from [get_ports scan_en]
 
 # setup, then hold
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 save_stage 4_1_repair

@@ -7,7 +7,8 @@ set build $::env(FLOW_BUILD)
 read_db $build/$::env(FLOW_STAGE).odb
 read_constraints 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# parasitics of the routed slice
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # the top routes only M7 over the slice, so every layer the slice uses is
 # closed in its abstract

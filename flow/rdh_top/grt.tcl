@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(FLOW_BUILD)
+read_db $build/4_1_repair.odb
+read_constraints 1
+set_upper_layer_rc
+set_propagated_clock [all_clocks]
+
+# routing layers
+# the slices close M1 to M6, so nets between columns cross them on M7 only
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# global route
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/5_1_grt.congestion.rpt
+save_stage 5_1_grt
+
+estimate_parasitics -global_routing
+report_stage_timing $build/5_1_grt.func.timing.rpt
