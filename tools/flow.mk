@@ -82,14 +82,15 @@ $(SLICE)/4_1_repair.png: $(SLICE)/4_1_repair.def flow/picture.tcl
 	$(call picture,rdh_slice,$(SLICE_LEFS),800)
 $(SLICE)/4_1_repair.def: $(SLICE)/4_1_repair.odb
 
-# the slice's abstract and timing views for the top, from the repaired tree
-# and constraints without the port drivers, one session a corner
-$(SLICE)/views.stamp: $(SLICE)/4_1_repair.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
+# the slice's abstract and timing views for the top, from the routed and
+# extracted slice and constraints without the port drivers, one session a
+# corner
+$(SLICE)/views.stamp: $(SLICE)/6_final.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
 	$(call stamp)
 $(SLICE)/rdh_slice.lef $(SLICE)/rdh_slice_SS.lib $(SLICE)/rdh_slice_TT.lib $(SLICE)/rdh_slice_FF.lib &: $(SLICE)/views.stamp
-	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=slow)
-	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=typical)
-	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=4_1_repair VIEW_CORNER=fast)
+	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=slow)
+	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=typical)
+	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=fast)
 
 # equivalence with the RTL of the slice as the CI flow leaves it: stitched
 # and globally placed, before the repairs that rebuild logic
@@ -151,3 +152,45 @@ $(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_
 	$(call stamp)
 $(SLICE)/5_2_route.odb: $(SLICE)/route.stamp
 	$(call layout,rdh_slice,route,func,5_2_route)
+
+$(SLICE)/finish.stamp: $(SLICE)/5_2_route.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/finish.tcl FORCE
+	$(call stamp)
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/finish.stamp
+	$(call layout,rdh_slice,finish,func,6_final)
+
+# stream: the cells keep their library layouts as instances; the SRAMs have
+# none and stay black boxes
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ $(SLICE_LEFS) $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  > $(SLICE)/logs/6_final.gds.log 2>&1 || { tail -5 $(SLICE)/logs/6_final.gds.log; exit 1; }
+	@tail -1 $(SLICE)/logs/6_final.gds.log
+
+$(SLICE)/6_final.png: $(SLICE)/6_final.def flow/picture.tcl
+	$(call picture,rdh_slice,$(SLICE_LEFS),800)
+
+# top routing, fill and stream; the slices' layouts go into the stream as
+# instances of the slice's own GDS
+$(TOP)/grt.stamp: $(TOP)/4_1_repair.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/grt.tcl FORCE
+	$(call stamp)
+$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.congestion.rpt &: $(TOP)/grt.stamp
+	$(call layout,rdh_top,grt,func,5_1_grt,SLICE_BUILD=$(SLICE))
+	@if grep -q GRT-9010 $(TOP)/logs/5_1_grt.log; then grep -h GRT-9010 $(TOP)/logs/5_1_grt.log; exit 1; fi
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/route.tcl FORCE
+	$(call stamp)
+$(TOP)/5_2_route.odb: $(TOP)/route.stamp
+	$(call layout,rdh_top,route,func,5_2_route,SLICE_BUILD=$(SLICE))
+
+$(TOP)/finish.stamp: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/finish.tcl FORCE
+	$(call stamp)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.stamp
+	$(call layout,rdh_top,finish,func,6_final,SLICE_BUILD=$(SLICE))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ $(SLICE_LEFS) $(SLICE)/rdh_slice.lef $(SLICE)/6_final.gds \
+	  $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  > $(TOP)/logs/6_final.gds.log 2>&1 || { tail -5 $(TOP)/logs/6_final.gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/6_final.gds.log
+
+$(TOP)/6_final.png: $(TOP)/6_final.def flow/picture.tcl
+	$(call picture,rdh_top,$(SLICE_LEFS) $(SLICE)/rdh_slice.lef,800)
