@@ -18,7 +18,9 @@ write_verilog $build/3_1_global.v
 check_placed_design $build
 
 # repair and legalization
+# every port meets a buffer first, so the top drives one known pin load
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement

@@ -19,6 +19,10 @@ set_false_path -from [get_ports scan_en]
 # setup, then hold
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+
+# hold buffers on long wires missed the slow corner's slew limit once
+# routed, so their nets are repaired again with a margin
+repair_design -slew_margin 25
 detailed_placement
 check_placement
 save_stage 4_1_repair

@@ -7,11 +7,13 @@ set_upper_layer_rc
 set_propagated_clock [all_clocks]
 
 # routing layers
-# the slices close M1 to M6, so nets between columns cross them on M7 only
+# the slices close M1 to M6, so nets between columns cross them on M7 only;
+# the spine's east-west traffic toward the merger overflowed M2, M4 and M6
+# at the slice's adjustments, with raw tracks free, so the spine keeps more
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # global route
 global_route -congestion_iterations 100 -allow_congestion \
