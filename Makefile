@@ -52,7 +52,7 @@ slice-views: $(SLICE)/rdh_slice.lef
 slice-repair: $(SLICE)/4_1_repair.func.timing.rpt $(SLICE)/4_1_repair.shift.timing.rpt $(SLICE)/4_1_repair.png
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_2_route.odb
-slice-final: $(SLICE)/6_final.gds $(SLICE)/6_final.png
+slice-final: $(SLICE)/6_1_eco.gds $(SLICE)/6_1_eco.png
 
 top: top-repair top-timing top-final
 top-synth: $(TOP)/1_synth.v

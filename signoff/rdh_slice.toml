@@ -3,8 +3,8 @@ design = "designs/rdh_slice.json"
 
 [files]
 synth = "build/rdh_slice/1_synth.v"
-def = "build/rdh_slice/6_final.def"
-gds = "build/rdh_slice/6_final.gds"
+def = "build/rdh_slice/6_1_eco.def"
+gds = "build/rdh_slice/6_1_eco.gds"
 
 # the slice's port budgets: the top gets 550 ps of the period on each side of every slice port
 [[timing.port]]

@@ -26,7 +26,7 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "rdh_slice"
 lef = "build/rdh_slice/rdh_slice.lef"
-gds = "build/rdh_slice/6_final.gds"
+gds = "build/rdh_slice/6_1_eco.gds"
 lib = { slow = "build/rdh_slice/rdh_slice_SS.lib", typical = "build/rdh_slice/rdh_slice_TT.lib", fast = "build/rdh_slice/rdh_slice_FF.lib" }
 
 [[inserted]]
