@@ -85,12 +85,12 @@ $(SLICE)/4_1_repair.def: $(SLICE)/4_1_repair.odb
 # the slice's abstract and timing views for the top, from the routed and
 # extracted slice and constraints without the port drivers, one session a
 # corner
-$(SLICE)/views.stamp: $(SLICE)/6_final.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
+$(SLICE)/views.stamp: $(SLICE)/6_1_eco.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/views.tcl FORCE
 	$(call stamp)
 $(SLICE)/rdh_slice.lef $(SLICE)/rdh_slice_SS.lib $(SLICE)/rdh_slice_TT.lib $(SLICE)/rdh_slice_FF.lib &: $(SLICE)/views.stamp
-	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=slow)
-	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=typical)
-	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=6_final VIEW_CORNER=fast)
+	$(call layout,rdh_slice,views,func,views_SS,SKIP_DRIVERS=1 FLOW_STAGE=6_1_eco VIEW_CORNER=slow)
+	$(call layout,rdh_slice,views,func,views_TT,SKIP_DRIVERS=1 FLOW_STAGE=6_1_eco VIEW_CORNER=typical)
+	$(call layout,rdh_slice,views,func,views_FF,SKIP_DRIVERS=1 FLOW_STAGE=6_1_eco VIEW_CORNER=fast)
 
 # equivalence with the RTL of the slice as the CI flow leaves it: stitched
 # and globally placed, before the repairs that rebuild logic
@@ -158,14 +158,20 @@ $(SLICE)/finish.stamp: $(SLICE)/5_2_route.odb $(SLICE_SDC) $(SLICE_SETUP) flow/r
 $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/finish.stamp
 	$(call layout,rdh_slice,finish,func,6_final)
 
+# the last hold misses are mended by an ECO on the routed slice
+$(SLICE)/eco.stamp: $(SLICE)/6_final.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/eco.tcl FORCE
+	$(call stamp)
+$(SLICE)/6_1_eco.odb $(SLICE)/6_1_eco.def $(SLICE)/6_1_eco.v &: $(SLICE)/eco.stamp
+	$(call layout,rdh_slice,eco,func,6_1_eco)
+
 # stream: the cells keep their library layouts as instances; the SRAMs have
 # none and stay black boxes
-$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/gds.py
+$(SLICE)/6_1_eco.gds: $(SLICE)/6_1_eco.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ $(SLICE_LEFS) $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) \
-	  > $(SLICE)/logs/6_final.gds.log 2>&1 || { tail -5 $(SLICE)/logs/6_final.gds.log; exit 1; }
-	@tail -1 $(SLICE)/logs/6_final.gds.log
+	  > $(SLICE)/logs/6_1_eco.gds.log 2>&1 || { tail -5 $(SLICE)/logs/6_1_eco.gds.log; exit 1; }
+	@tail -1 $(SLICE)/logs/6_1_eco.gds.log
 
-$(SLICE)/6_final.png: $(SLICE)/6_final.def flow/picture.tcl
+$(SLICE)/6_1_eco.png: $(SLICE)/6_1_eco.def flow/picture.tcl
 	$(call picture,rdh_slice,$(SLICE_LEFS),800)
 
 # top routing, fill and stream; the slices' layouts go into the stream as
@@ -186,8 +192,8 @@ $(TOP)/finish.stamp: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/f
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.stamp
 	$(call layout,rdh_top,finish,func,6_final,SLICE_BUILD=$(SLICE))
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ $(SLICE_LEFS) $(SLICE)/rdh_slice.lef $(SLICE)/6_final.gds \
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_1_eco.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ $(SLICE_LEFS) $(SLICE)/rdh_slice.lef $(SLICE)/6_1_eco.gds \
 	  $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) \
 	  > $(TOP)/logs/6_final.gds.log 2>&1 || { tail -5 $(TOP)/logs/6_final.gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/6_final.gds.log
