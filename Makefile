@@ -94,3 +94,4 @@ clean-top:
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
