@@ -79,3 +79,33 @@ in the file named in the last column.
      - 2
      - 31,599
      - slice_route_trial.rst
+   * - slice-signoff-first
+     - slice
+     - full sign-off
+     - +44.2 (extracted)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 2 (deck)
+     - 32,481
+     - slice_signoff.rst
+   * - slice-signoff-eco
+     - slice
+     - ECO and full sign-off
+     - +52.2 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 1 (deck)
+     - 33,229
+     - slice_signoff.rst
+   * - top-grt-trial
+     - top
+     - global route
+     - -39.6 (global route)
+     - -101.8
+     - not run
+     - 11 edges
+     - not routed
+     - 30,702
+     - top_route_trial.rst

@@ -1,0 +1,21 @@
+name,figure,value
+rdh_slice,bench_detection_rate_pct,100
+rdh_slice,bench_latency_cycles,21
+rdh_slice,bench_peak_rate_pct,100
+rdh_slice,bench_slice_peak_rate_pct,100
+rdh_slice,bench_slice_virus_end_ns,9756
+rdh_slice,bench_slice_virus_start_ns,9533
+rdh_slice,bench_top_virus_end_ns,7476
+rdh_slice,bench_top_virus_start_ns,2607
+rdh_slice,cell_area_um2,5746.17
+rdh_slice,core_area_um2,19583.5
+rdh_slice,die_area_um2,20220.8
+rdh_slice,excepted_endpoints,0
+rdh_slice,exceptions,2
+rdh_slice,hold_slack_ns,0.007307
+rdh_slice,period_ns,1
+rdh_slice,power_mw,32.9753
+rdh_slice,setup_slack_ns,0.052186
+rdh_slice,synth_cells,28629
+rdh_slice,timed_endpoints,37216
+rdh_slice,wire_length_um,256992

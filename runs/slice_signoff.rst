@@ -1,0 +1,65 @@
+Sign-off of the routed slice
+============================
+
+Run ``slice-signoff-first`` took the slice of commit ``4f6671b`` through
+routing, fill and stream (``make slice-final``) and ran ``signoff run
+signoff/rdh_slice.toml`` on it in full. Excerpt:
+``runs/excerpts/rdh_slice_signoff_first.txt``.
+
+=====================================  ==================  ==================
+Figure                                 Limit               Result
+=====================================  ==================  ==================
+die                                    ---                 142.2 x 142.2 um
+utilisation, routed (cells, taps,      52% within 1 point  52.5%
+SRAMs over the core)
+setup, SS, func                        >= 0                +44.2 ps
+hold, FF, func and shift               >= 0                +7.1 ps
+hold, SS                               >= 0                +19.7 ps
+port register skew                     50 ps               7.8 ps
+clock slew, TT                         60 ps               30.3 ps
+router markers, opens, shorts          0                   0, 0, 0
+power, workload's full-rate window     ---                 32.9 mW (SS)
+static IR drop, VDD / VSS              1%                  0.48% / 0.42%
+                                                           at (77.5, 140.7)
+coverage, lines / branches             90%                 99.7% / 99.6%
+mutants, all / control                 85% / 70%           70% / 80%
+SLVT share                             25%                 0.9%
+=====================================  ==================  ==================
+
+Verdict: SIGNOFF FAIL. Failed items:
+
+* ``electrical``: six hold buffers drove 0.41 ns of slew at SS against
+  0.32 ns; the ports ``in_credit``, ``in_valid`` and ``scan_in[0]`` met logic
+  with no buffer.
+* ``drc``: two markers of rule V0.M1.AUX.3, at (84.32, 39.02) and
+  (39.21, 107.59).
+* ``record``: no row in ``runs/signoff.csv`` yet.
+* ``mutants`` (open, in ``signoff/pending``): 21 of 30.
+
+The placement stage now buffers every port and the repair stage repairs
+slew after hold repair with a 25 ps margin; the next run shows their
+effect.
+
+Run ``slice-signoff-eco`` took commit ``f2868e4`` (ports buffered at
+placement, slew repaired after hold repair, then the ECO stage on the
+routed database) through a full ``signoff run --record`` on a clean copy
+of the commit. Excerpt: ``runs/excerpts/rdh_slice_signoff_eco.txt``;
+figures in ``runs/signoff.csv``.
+
+=====================================  ==================  ==================
+Figure                                 Limit               Result
+=====================================  ==================  ==================
+utilisation, routed                    52% within 1 point  52.7%
+cells without taps                     ---                 33,229
+setup, SS, func                        >= 0                +52.2 ps
+hold, FF, func and shift               >= 0                +7.3 ps
+slew and capacitance, all corners      Liberty limits      met
+router markers, opens, shorts          0                   0, 0, 0
+LVS (traced), gate-level runs          clean               clean; 22 of 22 runs pass
+power, workload's full-rate window     ---                 33.0 mW (SS)
+static IR drop, VDD / VSS              1%                  0.50% worst (3.15 mV)
+deck markers not in stock blocks       0                   1 (V0.M1.AUX.3)
+mutants, all / control                 85% / 70%           70% / 80%
+=====================================  ==================  ==================
+
+Verdict: SIGNOFF FAIL: 25 checks pass; drc fails on one V0.M1.AUX.3 marker at (78.81, 44.69), now a row in ``signoff/pending``, and mutants stay open (21 of 30). Setup, hold, slew, routing, LVS, equivalence, gate-level runs, power and IR pass.
