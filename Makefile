@@ -95,3 +95,4 @@ clean-top:
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
+include mk/checks.mk
