@@ -19,11 +19,34 @@ foreach pin_name {{u_slab.g_halo[0].high_row[234]$_DFF_P_/SI}} {
     -buffer_name eco_hold_[llength $changed] -net_name eco_hold_net
   lappend changed [get_full_name [get_nets -of_objects $pin]]
 }
+
+# deck marker
+# the router's M1 access to the cell under the deck's V0.M1.AUX.3 marker
+# left a V0 narrower than its M1; the cell is mirrored in its row, so that
+# each of its nets gets new access
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set marker_x [expr {round(78.81 * $dbu)}]
+set marker_y [expr {round(44.69 * $dbu)}]
+set marked {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] < $marker_x && $marker_x < [$box xMax] && [$box yMin] < $marker_y && $marker_y < [$box yMax]} {
+    lappend marked $inst
+  }
+}
+if {[llength $marked] != 1} { error "eco: [llength $marked] cells under the marker" }
+set inst [lindex $marked 0]
+$inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+foreach iterm [$inst getITerms] {
+  if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend changed [[$iterm getNet] getName] }
+}
+puts "eco: [$inst getName] mirrored, [llength $changed] nets rerouted"
+
 detailed_placement
 check_placement
 
 # wires of every touched net are rebuilt
-set block [ord::get_db_block]
 foreach name $changed {
   set db_net [$block findNet $name]
   if {$db_net eq "NULL"} { error "eco: no net $name" }
