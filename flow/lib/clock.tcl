@@ -8,11 +8,12 @@ proc iterm_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# a clock buffer at a point, fed by a net, driving a new net of its own name
+# a clock buffer at a point, fed by a net, driving a new net named after it
+# a net that shares its driver's name breaks the parasitics' node names
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

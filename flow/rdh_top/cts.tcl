@@ -71,9 +71,12 @@ set center [clock_run clock_trunk $trunk_buffer $entry [expr {$core_llx + 1.0}] 
 
 # h-tree
 # equal runs from the centre to the middle of each half, and from there to
-# the two column taps of that half
-set branch_net(west) [clock_run clock_west $trunk_buffer $center $center_x $west_x $spine_middle $repeater_span]
-set branch_net(east) [clock_run clock_east $trunk_buffer $center $center_x $east_x $spine_middle $repeater_span]
+# the two column taps of that half; the half runs stand 8 um above the
+# middle, since on the middle line they crossed the column hubs, where the
+# wide trunk wire and the hub's clock nets overflowed global route
+set branch_y [expr {$spine_middle + 8.0}]
+set branch_net(west) [clock_run clock_west $trunk_buffer $center $center_x $west_x $branch_y $repeater_span]
+set branch_net(east) [clock_run clock_east $trunk_buffer $center $center_x $east_x $branch_y $repeater_span]
 set branch_x(west) $west_x
 set branch_x(east) $east_x
 set leaf_nets {}
@@ -106,7 +109,7 @@ set trunk_names {clock_entry clock_trunk_* clock_west_* clock_east_* clock_tap*}
 foreach inst [get_cells $trunk_names] {
   [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
 }
-foreach net [get_nets [concat clk $trunk_names]] {
+foreach net [get_nets [concat clk [lmap name $trunk_names { string cat $name _net }]]] {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 
@@ -126,18 +129,13 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_buffers \
 clock_tree_synthesis -clk_nets [concat [lmap net $leaf_nets { $net getName }] hclk] -root_buf $leaf_buffer \
   -buf_list $leaf_buffers -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# balance to the slices
-# each column's top flops should see the edge when the slice flops behind
-# its taps do, that is the tap's slice pins plus the slice's own tree as its
-# slow view gives it, and no earlier than the latest column, since port
-# budgets count from the mean of all; delay buffers ahead of a leaf close
-# the difference
+# balance the top's flops
+# the columns' top flops are brought to the latest column's mean, and
+# clock nets whose flops lie far ahead of it get delay buffers of their own
 read_constraints 1
 set_upper_layer_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
-set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2}]
 set delay_buffer BUFx2_ASAP7_75t_R
 array set registers {0 {} 1 {} 2 {} 3 {}}
 foreach inst [$block getInsts] {
@@ -150,22 +148,67 @@ for {set column 0} {$column < 4} {incr column} {
   if {[llength $registers($column)]} { set latest [expr {max($latest, [mean_arrival $registers($column)])}] }
 }
 for {set column 0} {$column < 4} {incr column} {
-  set pins [lmap iterm [dict get $columns [expr {round([lindex $tap_xs $column])}]] {
-    get_pins [[$iterm getInst] getName]/clk
-  }]
-  set target [expr {max([mean_arrival $pins] + $slice_tree, $latest)}]
   set leaf_input [[$block findInst clock_leaf$column] findITerm A]
   lassign [iterm_center $leaf_input] x y
   for {set count 0} {$count < 16 && [llength $registers($column)]} {incr count} {
-    set short [expr {$target - [mean_arrival $registers($column)]}]
-    if {$short < 8.0} break
+    if {$latest - [mean_arrival $registers($column)] < 8.0} break
     set tap [$leaf_input getNet]
     $leaf_input disconnect
     $leaf_input connect [clock_buffer clock_delay${column}_$count $delay_buffer $tap $x $y]
     estimate_parasitics -placement
   }
-  puts [format "clock: column %d taps at %.1f ps, leaf target %.1f ps, %d delay buffers" \
-    $column [mean_arrival $pins] $target $count]
+  puts [format "clock: column %d top flops at %.1f ps against %.1f ps, %d delay buffers" \
+    $column [mean_arrival $registers($column)] $latest $count]
+}
+
+set early_nets [dict create]
+foreach column {0 1 2 3} {
+  foreach pin $registers($column) {
+    if {$latest - [pin_arrival $pin] < 30.0} continue
+    dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set early_count 0
+dict for {net_name pins} $early_nets {
+  for {set count 0} {$count < 16} {incr count} {
+    if {$latest - [mean_arrival $pins] < 8.0} break
+    set net_name [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    incr early_count
+    insert_buffer -buffer_cell $delay_buffer -net $net_name -load_pins $pins \
+      -buffer_name clock_delay_early$early_count -net_name clock_delay_early${early_count}_net
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d flops on %s at %.1f ps after %d delay buffers" [llength $pins] $net_name \
+    [mean_arrival $pins] $count]
+}
+
+# balance the slices to the top
+# each slice's flops should see the edge when the top's flops do, that is
+# the slice's clock pin plus its own tree as its slow view gives it; the
+# top's leaves run deeper than a slice's tree, so delay buffers between each
+# tap and its two slice pins make up the difference
+lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
+set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2}]
+set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
+set top_mean [mean_arrival $all_registers]
+for {set column 0} {$column < 4} {incr column} {
+  set iterms [dict get $columns [expr {round([lindex $tap_xs $column])}]]
+  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/clk }]
+  set tap [[lindex $iterms 0] getNet]
+  set tap_driver [$block findInst [string map {_net {}} [$tap getName]]]
+  lassign [inst_center $tap_driver] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  for {set count 0} {$count < 16} {incr count} {
+    if {$top_mean - [mean_arrival $pins] - $slice_tree < 8.0} break
+    set input [[lindex $iterms 0] getNet]
+    foreach iterm $iterms { $iterm disconnect }
+    set output [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
+    foreach iterm $iterms { $iterm connect $output }
+    estimate_parasitics -placement
+  }
+  puts [format "clock: column %d slice pins at %.1f ps, slice flops at %.1f ps against %.1f ps, %d delay buffers" \
+    $column [mean_arrival $pins] [expr {[mean_arrival $pins] + $slice_tree}] $top_mean $count]
 }
 set_dont_use [get_lib_cells */*_SL]
 detailed_placement
@@ -173,7 +216,7 @@ check_placement
 
 # later repairs leave the trunk and the delay buffers as they are
 set_dont_touch [get_cells [concat $trunk_names clock_delay*]]
-set_dont_touch [get_nets [concat clk $trunk_names clock_delay*]]
+set_dont_touch [get_nets [concat clk [lmap name $trunk_names { string cat $name _net }] clock_delay*]]
 save_stage 4_cts
 
 # insertion delay and skew

@@ -27,9 +27,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # u_slice4 to u_slice7 above it mirrored so that their ports face south
 set spine_bottom [expr {$edge + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
+# the slice's pins stand on its own M5 tracks, 48 nm apart, so each slice
+# origin goes on that pitch too, or the router finds no access to them
+set pin_pitch 0.048
 set column 0
 foreach inst [instances_of rdh_slice] {
   set x [expr {$edge + ($column % 4) * ($slice_width + $channel)}]
+  set x [expr {round($x / $pin_pitch) * $pin_pitch}]
   if {$column < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $edge] -orientation R0 -exact
   } else {

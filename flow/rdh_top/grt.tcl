@@ -16,6 +16,8 @@ set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M4-M7 0.05
 
 # global route
+# the report is written only where edges overflow, so an old one goes first
+file delete -force $build/5_1_grt.congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build/5_1_grt.congestion.rpt
 save_stage 5_1_grt

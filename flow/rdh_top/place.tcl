@@ -6,7 +6,10 @@ read_constraints
 set_upper_layer_rc
 
 # global placement
-global_placement -timing_driven -density 0.6
+# the merger draws the stitchers and the spine's traffic to the middle,
+# where global route ran a track over on a few edges at a density of 0.6;
+# the spine is only a fifth full, so the cells are spread further
+global_placement -timing_driven -routability_driven -density 0.35
 
 # scan chains
 # two chains for the core clock's flops and one for the fabric clock's
