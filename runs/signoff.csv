@@ -12,10 +12,10 @@ rdh_slice,core_area_um2,19583.5
 rdh_slice,die_area_um2,20220.8
 rdh_slice,excepted_endpoints,0
 rdh_slice,exceptions,2
-rdh_slice,hold_slack_ns,0.007307
+rdh_slice,hold_slack_ns,0.007304
 rdh_slice,period_ns,1
-rdh_slice,power_mw,32.9753
-rdh_slice,setup_slack_ns,0.052186
+rdh_slice,power_mw,32.9746
+rdh_slice,setup_slack_ns,0.052264
 rdh_slice,synth_cells,28629
 rdh_slice,timed_endpoints,37216
-rdh_slice,wire_length_um,256992
+rdh_slice,wire_length_um,256942

@@ -63,3 +63,30 @@ mutants, all / control                 85% / 70%           70% / 80%
 =====================================  ==================  ==================
 
 Verdict: SIGNOFF FAIL: 25 checks pass; drc fails on one V0.M1.AUX.3 marker at (78.81, 44.69), now a row in ``signoff/pending``, and mutants stay open (21 of 30). Setup, hold, slew, routing, LVS, equivalence, gate-level runs, power and IR pass.
+
+Run ``slice-signoff-drc`` took commit ``4503b20`` through a full ``signoff
+run --record`` on a clean copy. The ECO stage now also mirrors the one cell
+under the marker (``_41436_``, an AO22x1 in an FS row) and reroutes its
+seven nets; the slice's views came out byte for byte the same. Excerpt:
+``runs/excerpts/rdh_slice_signoff_drc.txt``.
+
+=====================================  ==================  ==================
+Figure                                 Limit               Result
+=====================================  ==================  ==================
+setup, SS, func                        >= 0                +52.3 ps
+hold, FF, func and shift               >= 0                +7.3 ps
+deck markers not in stock blocks       0                   0
+power, workload's full-rate window     ---                 33.0 mW (SS)
+static IR drop, VDD                    1%                  0.43% (2.68 mV) at (77.4, 140.7), M1
+static IR drop, VSS                    1%                  0.50% (3.15 mV) at (77.0, 71.3), M1
+SLVT share / utilisation               25% / 52% +-1       0.98% / 52.70%
+mutants, all / control                 85% / 70%           70% / 80%
+=====================================  ==================  ==================
+
+Verdict: SIGNOFF OPEN: 26 checks pass and only ``mutants`` stays open
+(21 of 30, pending). The drop per rail and its location, the SLVT share
+and the utilisation are the project's own figures (``make check-ir-slice``
+on this run's maps, ``make check-layout-slice``). The deck ran on 45 of
+the slice's 225 windows, as the command samples them; the drop figures
+count each SRAM at the power that its Liberty view gives (19.3 mW for the
+four), not the 2 mW each of the requirements, so they overstate the drop.
