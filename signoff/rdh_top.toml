@@ -29,6 +29,28 @@ lef = "build/rdh_slice/rdh_slice.lef"
 gds = "build/rdh_slice/6_1_eco.gds"
 lib = { slow = "build/rdh_slice/rdh_slice_SS.lib", typical = "build/rdh_slice/rdh_slice_TT.lib", fast = "build/rdh_slice/rdh_slice_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[84]", "m_axis_tdata[85]", "m_axis_tdata[86]", "m_axis_tdata[87]", "m_axis_tdata[88]", "m_axis_tdata[89]",
+  "m_axis_tdata[90]", "m_axis_tdata[91]", "m_axis_tdata[92]", "m_axis_tdata[93]", "m_axis_tdata[94]", "m_axis_tdata[95]",
+  "m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]"]
+reason = "reserved fields [95:84] and [111:108] of the detection beat are 0 by the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "ahb_hrdata[31]"]
+reason = "every transfer is answered OKAY, and no register has a bit 31, so a read returns 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a 32-bit word access: the byte address bits and the size are ignored, and htrans[1] alone tells a transfer from idle or busy"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[15]", "ahb_hwdata[31]"]
+reason = "no writable register field holds bit 15 or bit 31"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
