@@ -38,8 +38,14 @@ for path in libraries:
         cell.copy_tree(source)
         found.add(cell.name)
 
+# cells that the libraries brought along, and the DEF's own vias, have their
+# shapes already; any other cell that stayed empty lacks a layout
+brought = set()
+for name in found:
+    brought.update(layout.cell(i).name for i in layout.cell(name).called_cells())
 missing = sorted(c.name for c in layout.each_cell()
-                 if c.cell_index() != top.cell_index() and c.name not in found and c.parent_cells() > 0)
+                 if c.cell_index() != top.cell_index() and c.name not in found and c.name not in brought
+                 and c.parent_cells() > 0 and c.bbox().empty())
 for name in missing:
     print(f"no library layout: {name}")
 
