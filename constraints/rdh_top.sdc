@@ -102,12 +102,14 @@ if {$scan_free} {
 
 # reset inputs
 set budget [expr {$mode eq "func" ? 500 : 3000}]
-# the reset pins are bounded by the crossing limit below, so their delay counts
-# from the clock edge at the pin and not from the mean arrival at the registers
+# rst_n is bounded by the crossing limit below, so its delay counts from the
+# clock edge at the pin and not from the mean arrival at the registers;
+# hresetn also holds ahb_hreadyout high, a timed hclk path, so its budget
+# counts from the mean arrival like the other fabric ports
 set_input_delay -clock clk -max $budget [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
-set_input_delay -clock hclk -max $budget [get_ports hresetn]
-set_input_delay -clock hclk -min 0 [get_ports hresetn]
+set_input_delay {*}$fabric -max $budget [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 if {$mode eq "shift"} {
     # the tester holds both resets inactive while the chains shift
     set_case_analysis 1 [get_ports {rst_n hresetn}]

@@ -7,6 +7,9 @@ import sys
 
 PITCH = 50.0
 PAD = 20.0
+# a pad meets each strap under it along its whole length, so the strap is
+# fed at points this far apart across the pad rather than at its centre
+STEP = 2.5
 # VDD bumps start 25 um in from the south-west corner, and VSS bumps sit 25 um further in x and y
 ORIGIN = {"VDD": 25.0, "VSS": 50.0}
 
@@ -41,8 +44,12 @@ def feed_points(die, straps, net):
         y = die[1] + ORIGIN[net]
         while y < die[3]:
             for strap_x, low, high in straps.get(net, []):
-                if abs(strap_x - x) <= PAD / 2 and low <= y <= high:
-                    points.append((strap_x, y))
+                if abs(strap_x - x) > PAD / 2:
+                    continue
+                for step in range(int(PAD / STEP) + 1):
+                    point_y = y - PAD / 2 + step * STEP
+                    if low <= point_y <= high:
+                        points.append((strap_x, point_y))
             y += PITCH
         x += PITCH
     return sorted(set(points))

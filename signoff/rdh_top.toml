@@ -52,7 +52,7 @@ names = ["ahb_hwdata[15]", "ahb_hwdata[31]"]
 reason = "no writable register field holds bit 15 or bit 31"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the three top chains are stitched by location after global placement; the RTL ties scan_out low"

@@ -185,8 +185,10 @@ dict for {net_name pins} $early_nets {
 # balance the slices to the top
 # each slice's flops should see the edge when the top's flops do, that is
 # the slice's clock pin plus its own tree as its slow view gives it; the
-# top's leaves run deeper than a slice's tree, so delay buffers between each
-# tap and its two slice pins make up the difference
+# top's leaves run deeper than a slice's tree, so delay buffers ahead of a
+# strong driver of each column's two slice pins make up the difference. The
+# view counts the pin's load without the slice's wire to its root buffer,
+# which a weak driver then meets 70 ps late in flat timing
 lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
 set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2}]
 set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
@@ -198,13 +200,18 @@ for {set column 0} {$column < 4} {incr column} {
   set tap_driver [$block findInst [string map {_net {}} [$tap getName]]]
   lassign [inst_center $tap_driver] x y
   set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
+  # the chain stands 5 um north of the tap, clear of the leaf's hub
+  set y [expr {$y / double($dbu) + 5.0}]
+  foreach iterm $iterms { $iterm disconnect }
+  set slice_net [clock_buffer clock_slice$column $tap_buffer $tap $x $y]
+  foreach iterm $iterms { $iterm connect $slice_net }
+  set driver_input [[$block findInst clock_slice$column] findITerm A]
+  estimate_parasitics -placement
   for {set count 0} {$count < 16} {incr count} {
     if {$top_mean - [mean_arrival $pins] - $slice_tree < 8.0} break
-    set input [[lindex $iterms 0] getNet]
-    foreach iterm $iterms { $iterm disconnect }
-    set output [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
-    foreach iterm $iterms { $iterm connect $output }
+    set input [$driver_input getNet]
+    $driver_input disconnect
+    $driver_input connect [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
     estimate_parasitics -placement
   }
   puts [format "clock: column %d slice pins at %.1f ps, slice flops at %.1f ps against %.1f ps, %d delay buffers" \
@@ -215,8 +222,8 @@ detailed_placement
 check_placement
 
 # later repairs leave the trunk and the delay buffers as they are
-set_dont_touch [get_cells [concat $trunk_names clock_delay*]]
-set_dont_touch [get_nets [concat clk [lmap name $trunk_names { string cat $name _net }] clock_delay*]]
+set_dont_touch [get_cells [concat $trunk_names clock_slice* clock_delay*]]
+set_dont_touch [get_nets [concat clk [lmap name $trunk_names { string cat $name _net }] clock_slice* clock_delay*]]
 save_stage 4_cts
 
 # insertion delay and skew

@@ -5,11 +5,45 @@ read_db $build/2_floorplan.odb
 read_constraints
 set_upper_layer_rc
 
+# clock hubs
+# the tap, the slice driver and the leaf of each column stand at the slice
+# pins' x in the middle of the spine, where the merger's logic crowded
+# them and the trunk's wide wires; logic keeps to a fifth of the sites there
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_bottom inf
+set spine_top -inf
+foreach row [$block getRows] {
+  set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin])}]
+  set spine_top [expr {max($spine_top, [[$row getBBox] yMax])}]
+}
+set middle [expr {($spine_bottom + $spine_top) / 2}]
+set hub_xs {}
+foreach inst [instances_of rdh_slice] {
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[lsearch $hub_xs $x] < 0} { lappend hub_xs $x }
+}
+set half [expr {round(8.0 * $dbu)}]
+set hubs {}
+foreach x $hub_xs {
+  set hub [odb::dbBlockage_create $block [expr {$x - $half}] [expr {$middle - $half}] \
+    [expr {$x + $half}] [expr {$middle + $half}]]
+  $hub setMaxDensity 20
+  $hub setSoft
+  lappend hubs $hub
+}
+
 # global placement
 # the merger draws the stitchers and the spine's traffic to the middle,
 # where global route ran a track over on a few edges at a density of 0.6;
 # the spine is only a fifth full, so the cells are spread further
 global_placement -timing_driven -routability_driven -density 0.35
+# the hubs' blockages serve global placement alone; a DEF can't hold a
+# blockage both soft and partial
+foreach hub $hubs {
+  odb::dbBlockage_destroy $hub
+}
 
 # scan chains
 # two chains for the core clock's flops and one for the fabric clock's
@@ -37,7 +71,9 @@ write_verilog $build/3_1_global.v
 check_placed_design $build
 
 # repair and legalization
+# every port meets a buffer first, so the chip's wiring drives one known pin
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement
