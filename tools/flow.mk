@@ -144,7 +144,7 @@ $(TOP)/4_1_repair.def: $(TOP)/4_1_repair.odb
 # starts only after a global route without overflow
 $(SLICE)/grt.stamp: $(SLICE)/4_1_repair.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/grt.tcl FORCE
 	$(call stamp)
-$(SLICE)/5_1_grt.odb $(SLICE)/5_1_grt.congestion.rpt &: $(SLICE)/grt.stamp
+$(SLICE)/5_1_grt.odb: $(SLICE)/grt.stamp
 	$(call layout,rdh_slice,grt,func,5_1_grt)
 	@if grep -q GRT-9010 $(SLICE)/logs/5_1_grt.log; then grep -h GRT-9010 $(SLICE)/logs/5_1_grt.log; exit 1; fi
 
@@ -178,7 +178,7 @@ $(SLICE)/6_1_eco.png: $(SLICE)/6_1_eco.def flow/picture.tcl
 # instances of the slice's own GDS
 $(TOP)/grt.stamp: $(TOP)/4_1_repair.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/grt.tcl FORCE
 	$(call stamp)
-$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.congestion.rpt &: $(TOP)/grt.stamp
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call layout,rdh_top,grt,func,5_1_grt,SLICE_BUILD=$(SLICE))
 	@if grep -q GRT-9010 $(TOP)/logs/5_1_grt.log; then grep -h GRT-9010 $(TOP)/logs/5_1_grt.log; exit 1; fi
 
