@@ -143,31 +143,16 @@ package rdh_tb_stimulus_pkg;
     return f;
   endfunction
 
-  // peaks at bin 63 in every beam, each on the edge of a range offset step: with rows 62 to 64 at
-  // n - 3, n + 2 and n the offset is 3, and any other value of bin 64 moves it
-  function automatic frame_c halo_frame(bit chirp, int halo[BEAMS]);
-    frame_c f;
-    f = short_frame(chirp, SLICE_BINS);
-    for (int a = 0; a < BEAMS; a++) begin
-      f.image[SLICE_BINS-2][a] = halo[a] - 3;
-      f.image[SLICE_BINS-1][a] = halo[a] + 2;
-      f.image[SLICE_BINS][a] = halo[a];
-      f.peaks.push_back(make_peak(SLICE_BINS - 1, a, 5 * a - 40, 3000 + a));
-    end
-    return f;
-  endfunction
-
-  // the suppressor window at every depth: a reference, fillers too weak to drop anything, then a
-  // peak at the edge of the gates; magnitudes grow from group to group, so only the reference
-  // can drop it
-  function automatic frame_c window_frame(bit chirp, config_t c, bit beam_high);
-    frame_c f;
+  // the suppressor window at every depth, in one slice from its first bin: a reference, fillers
+  // too weak to drop anything, then a peak at the edge of the gates. Magnitudes grow from group
+  // to group, so only the reference can drop it.
+  function automatic void window_peaks(ref peak_t peaks[$], input int base, input config_t c, input bit chirp,
+                                       input bit beam_high);
     int bin;
     int group;
     int steps;
-    f = short_frame(chirp, SLICE_BINS);
     steps = c.hv / scale_of(c, chirp);
-    bin = 0;
+    bin = base;
     group = 0;
     for (int depth = 1; depth <= SUPPRESS_WINDOW; depth++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -182,9 +167,9 @@ package rdh_tb_stimulus_pkg;
         sign = random_in(0, 1) ? 1 : -1;
         beam_sign = random_in(0, 1) ? 1 : -1;
         d = (sign > 0) ? random_in(-64, 62 - steps) : random_in(-63 + steps, 63);
-        f.peaks.push_back(make_peak(bin, a, d, m));
+        peaks.push_back(make_peak(bin, a, d, m));
         for (int j = 1; j < depth; j++) begin
-          f.peaks.push_back(make_peak(bin, random_in(0, 15), random_in(-64, 63), random_in(1, 9)));
+          peaks.push_back(make_peak(bin, random_in(0, 15), random_in(-64, 63), random_in(1, 9)));
         end
 
         // dropped after a gap, dropped right behind the fillers, or kept by one step
@@ -200,9 +185,210 @@ package rdh_tb_stimulus_pkg;
             default: p.m = m + 1 + group % 2;
           endcase
         end
-        f.peaks.push_back(p);
+        peaks.push_back(p);
         bin = p.r;
         group++;
+      end
+    end
+  endfunction
+
+  // window sequences in the given slices, taken in turn so that each keeps its own order
+  function automatic frame_c window_frame(bit chirp, config_t c, bit beam_high, int slices[]);
+    frame_c f;
+    peak_t per_slice[SLICES][$];
+    int remaining;
+    f = random_frame(chirp);
+    remaining = 0;
+    foreach (slices[i]) begin
+      window_peaks(per_slice[i], SLICE_BINS * slices[i], c, chirp, beam_high);
+      remaining += per_slice[i].size();
+    end
+    while (remaining > 0) begin
+      foreach (slices[i]) begin
+        if (per_slice[i].size() > 0) begin
+          f.peaks.push_back(per_slice[i].pop_front());
+          remaining--;
+        end
+      end
+    end
+    return f;
+  endfunction
+
+  // halo rows at every slice edge: in the beams of one parity a peak at the slice's first bin
+  // reads its lower halo row, in the others a peak at its last bin reads the upper one. Rows
+  // around the peak hold n + 2 at the peak, n - 3 inside and n in the halo, so the offset is 3
+  // and any other halo value moves it.
+  function automatic frame_c halo_frame(bit chirp, bit odd_low, int values[SLICES][BEAMS], bit invert);
+    frame_c f;
+    peak_t low_peaks[$];
+    peak_t high_peaks[$];
+    f = random_frame(chirp);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int a = 0; a < BEAMS; a++) begin
+        int n;
+        int first;
+        n = invert ? 65535 - values[k][a] : values[k][a];
+        first = SLICE_BINS * k;
+        if (a % 2 == int'(odd_low)) begin
+          if (k > 0) begin
+            f.image[first-1][a] = n;
+            f.image[first][a] = n + 2;
+            f.image[first+1][a] = n - 3;
+            low_peaks.push_back(make_peak(first, a, 5 * a - 40, 3000 + 16 * k + a));
+          end
+        end else if (k < SLICES - 1) begin
+          f.image[first+SLICE_BINS-2][a] = n - 3;
+          f.image[first+SLICE_BINS-1][a] = n + 2;
+          f.image[first+SLICE_BINS][a] = n;
+          high_peaks.push_back(make_peak(first + SLICE_BINS - 1, a, 5 * a - 40, 3500 + 16 * k + a));
+        end
+      end
+    end
+    foreach (low_peaks[i]) begin
+      f.peaks.push_back(low_peaks[i]);
+    end
+    foreach (high_peaks[i]) begin
+      f.peaks.push_back(high_peaks[i]);
+    end
+    return f;
+  endfunction
+
+  // the stitcher window at every depth on every boundary: a reference on one side, fillers from
+  // both sides too weak to drop anything, then a peak from the other side at the edge of the
+  // gates. One depth past the window shows that the reference has left it.
+  function automatic frame_c stitch_frame(bit chirp, config_t c, bit beam_high);
+    frame_c f;
+    int steps;
+    int group;
+    f = random_frame(chirp);
+    steps = c.hv / scale_of(c, chirp);
+    group = 0;
+    for (int depth = 1; depth <= STITCH_WINDOW + 1; depth++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int b = 0; b < SLICES - 1; b++) begin
+          int boundary;
+          int side;
+          int a;
+          int d;
+          int m;
+          int sign;
+          int beam_sign;
+          peak_t p;
+          boundary = SLICE_BINS * (b + 1);
+          side = random_in(0, 1);
+          m = 1000 + 40 * group + random_in(0, 3);
+          a = beam_high ? random_in(9, 13) : random_in(2, 6);
+          sign = random_in(0, 1) ? 1 : -1;
+          beam_sign = random_in(0, 1) ? 1 : -1;
+          d = (sign > 0) ? random_in(-64, 62 - steps) : random_in(-63 + steps, 63);
+          f.peaks.push_back(make_peak(side ? boundary : boundary - 1, a, d, m));
+          for (int j = 1; j < depth; j++) begin
+            f.peaks.push_back(make_peak(random_in(boundary - c.hr, boundary + c.hr - 1), random_in(0, 15),
+                                        random_in(-64, 63), random_in(1, 9)));
+          end
+
+          // dropped at the range boundary, dropped by its neighbour, or kept by one step
+          p = make_peak(side ? boundary - 1 : boundary, a + beam_sign * c.ha, d + sign * steps, m);
+          if (kind == 0) begin
+            p.r = side ? boundary - c.hr + 1 : boundary + c.hr - 1;
+            p.m = m - group % 2;
+          end else if (kind == 2) begin
+            case (group % 4)
+              0: begin
+                f.peaks[f.peaks.size()-depth].r = side ? boundary + c.hr - 1 : boundary - c.hr;
+                p.r = side ? boundary - c.hr : boundary + c.hr - 1;
+              end
+              1: p.a = a + beam_sign * (c.ha + 1);
+              2: p.d = d + sign * (steps + 1);
+              default: p.m = m + 1 + group % 2;
+            endcase
+          end
+          f.peaks.push_back(p);
+        end
+        group++;
+      end
+    end
+    return f;
+  endfunction
+
+  // on every boundary a detection of the lower slice is suppressed by a stronger one two bins
+  // inside, and still enters the stitcher window, where it drops a weaker detection of the
+  // upper slice
+  function automatic frame_c suppressed_edge_frame(bit chirp);
+    frame_c f;
+    f = random_frame(chirp);
+    for (int b = 0; b < SLICES - 1; b++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * (b + 1) - 3, 4, 5, 6000 + b));
+      f.peaks.push_back(make_peak(SLICE_BINS * (b + 1) - 1, 4, 5, 5000 + b));
+      f.peaks.push_back(make_peak(SLICE_BINS * (b + 1), 4, 5, 4000 + b));
+    end
+    return f;
+  endfunction
+
+  // every other slice is kept busy by fifteen peaks that each fetch three rows, and then sends
+  // an edge entry. Its idle neighbour sends a weaker one within the gates, which reaches the
+  // merger first and must wait there to be dropped. An entry at a slice's lower edge after
+  // its busy peaks is an order error, which leaves it out of the list only.
+  function automatic frame_c wait_frame(bit chirp, int first, bit from_above);
+    frame_c f;
+    int busy[$];
+    f = random_frame(chirp);
+    for (int k = first; k < SLICES; k += 2) begin
+      if (from_above ? k > 0 : k < SLICES - 1) begin
+        busy.push_back(k);
+      end
+    end
+    for (int j = 0; j < 15; j++) begin
+      foreach (busy[i]) begin
+        f.peaks.push_back(make_peak(SLICE_BINS * busy[i] + (from_above ? 12 : 4) + 3 * j, 1, j - 7, 100 + j));
+      end
+    end
+    foreach (busy[i]) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * busy[i] + (from_above ? 0 : SLICE_BINS - 1), 7, 9, 6000 + i));
+    end
+    foreach (busy[i]) begin
+      f.peaks.push_back(make_peak(from_above ? SLICE_BINS * busy[i] - 1 : SLICE_BINS * (busy[i] + 1), 8, 9,
+                                  5000 + i));
+    end
+    return f;
+  endfunction
+
+  // one record a bin over the whole image, each on the track index of its bin
+  function automatic frame_c record_frame(bit chirp, int shift, config_t c);
+    frame_c f;
+    peak_t peaks[$];
+    f = random_frame(chirp);
+    for (int r = 0; r < BINS; r++) begin
+      peaks.push_back(track_peak(r, r + shift, c, chirp, 1000 + r % SLICE_BINS));
+    end
+    arrange(f, peaks, 1);
+    return f;
+  endfunction
+
+  // a probe at every bin of every slice in random order, each on the track of a record up to
+  // the range gate away, so that the candidate store jumps back and forth. At each slice edge
+  // one probe takes the track of a neighbour record one bin beyond the gate, and stays unresolved.
+  function automatic frame_c shuffled_probe_frame(bit chirp, int shift, config_t c);
+    frame_c f;
+    peak_t per_slice[SLICES][$];
+    f = random_frame(chirp);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int r = SLICE_BINS * k; r < SLICE_BINS * (k + 1); r++) begin
+        int target;
+        target = clamp(r + random_in(-c.gr, c.gr), 0, BINS - 1);
+        if (k < SLICES - 1 && r == SLICE_BINS * (k + 1) - c.gr) begin
+          target = r + c.gr + 1;
+        end
+        if (k > 0 && r == SLICE_BINS * k + c.gr - 1) begin
+          target = r - c.gr - 1;
+        end
+        per_slice[k].push_back(track_peak(r, target + shift, c, chirp, 1200 + r % SLICE_BINS));
+      end
+      per_slice[k].shuffle();
+    end
+    for (int i = 0; i < SLICE_BINS; i++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        f.peaks.push_back(per_slice[k][i]);
       end
     end
     return f;

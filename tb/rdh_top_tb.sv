@@ -124,6 +124,8 @@ module rdh_top_tb;
   int valid_gap_pct = 0;
   int ready_low_pct = 0;
   bit hold_ready_low = 0;
+  int stretch_period = 0;
+  int stretch_low = 0;
   bit checking = 0;
   bit core_reset_window = 0;
   longint reset_fall_cycle = 0;
@@ -142,6 +144,8 @@ module rdh_top_tb;
   localparam int RESET_SETTLE = 6;
   int trailers_seen = 0;
 
+  // every check reports here and not through $error, which one simulator stops at and another
+  // runs past, so that the verdict at the end counts it
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) begin
@@ -231,7 +235,30 @@ module rdh_top_tb;
     if (core_reset_window && cycle - reset_fall_cycle >= RESET_SETTLE && m_axis_tvalid) begin
       fail($sformatf("m_axis_tvalid high %0d cycles after rst_n fell", cycle - reset_fall_cycle + 1));
     end
-    m_axis_tready <= #(DRIVE_DELAY) !hold_ready_low && int'($urandom_range(99, 0)) >= ready_low_pct;
+    m_axis_tready <= #(DRIVE_DELAY) !hold_ready_low && int'($urandom_range(99, 0)) >= ready_low_pct &&
+                     !(stretch_period > 0 && cycle % stretch_period < stretch_low);
+  end
+
+  // a beat offered and not taken stays offered, unchanged, until it is taken
+  logic [127:0] offered_data;
+  logic [1:0] offered_user;
+  logic offered_last;
+  bit offered_stalled = 0;
+
+  always @(posedge clk) begin
+    if (offered_stalled && !core_reset_window && rst_n) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        fail("m_axis_tvalid fell while its beat was not taken");
+      end else if (m_axis_tdata !== offered_data || m_axis_tuser !== offered_user ||
+                   m_axis_tlast !== offered_last) begin
+        fail($sformatf("m_axis beat changed while not taken: %s became %s", describe_detection(offered_data),
+                       describe_detection(m_axis_tdata)));
+      end
+    end
+    offered_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    offered_data = m_axis_tdata;
+    offered_user = m_axis_tuser;
+    offered_last = m_axis_tlast;
   end
 
   function automatic void check_output(logic [127:0] data, logic [1:0] user, logic last);
@@ -332,16 +359,16 @@ module rdh_top_tb;
   always @(posedge clk) begin
     if (clk_reset_acted) begin
       assert (!$isunknown({s_axis_tready, m_axis_tvalid}))
-      else $error("unknown s_axis_tready or m_axis_tvalid after reset");
+      else fail("unknown s_axis_tready or m_axis_tvalid after reset");
       assert (!m_axis_tvalid || !$isunknown({m_axis_tlast, m_axis_tuser}))
-      else $error("unknown m_axis_tlast or m_axis_tuser on a valid beat");
+      else fail("unknown m_axis_tlast or m_axis_tuser on a valid beat");
     end
   end
 
   always @(posedge hclk) begin
     if (hclk_reset_acted) begin
       assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
-      else $error("unknown ahb_hreadyout or ahb_hresp after reset");
+      else fail("unknown ahb_hreadyout or ahb_hresp after reset");
     end
   end
 
@@ -662,6 +689,9 @@ module rdh_top_tb;
     target_t targets[$];
     bit chirps[8] = '{0, 1, 0, 1, 0, 0, 1, 0};
     frame_c f;
+    config_t c;
+    expect_c wide;
+    expect_c folded;
     ahb_expect(ADDR_ID, ID_VALUE);
     check_config_registers(default_config());
     make_targets(targets, 24, 3000);
@@ -674,6 +704,77 @@ module rdh_top_tb;
       void'(send_frame(f));
       move_targets(targets);
     end
+
+    // spans 2:1 and 1:2, the widest pair allowed
+    c = default_config();
+    c.scale_a = 32;
+    c.span_a = 4096;
+    c.scale_b = 16;
+    c.span_b = 2048;
+    wait_input_drained();
+    commit_config(c);
+    make_targets(targets, 24, 9000);
+    for (int i = 0; i < 3; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 8, core_set)));
+      move_targets(targets);
+    end
+    c.scale_a = 16;
+    c.span_a = 2048;
+    c.scale_b = 32;
+    c.span_b = 4096;
+    wait_input_drained();
+    commit_config(c);
+    for (int i = 3; i < 6; i++) begin
+      void'(send_frame(scene_frame(i[0], targets, 8, core_set)));
+      move_targets(targets);
+    end
+
+    // a wide velocity gate on an odd frame of span 4096 whose records have span 2048, so
+    // that every hypothesis meets each record with a residue near 1000, found only when the
+    // difference folds at 1024 and not at the upper bound of the frame before
+    c.span_a = 2048;
+    c.scale_a = 16;
+    c.span_b = 4096;
+    c.scale_b = 32;
+    c.gv = 1000;
+    wait_input_drained();
+    commit_config(c);
+    if (model.frame_number % 2 == 1) begin
+      void'(send_frame(random_frame(1)));
+    end
+    f = random_frame(0);
+    for (int k = 0; k < SLICES; k++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * k + 20, 3 + k, -29 - k % 7, 2000 + k));
+    end
+    void'(send_frame(f));
+    f = random_frame(1);
+    for (int k = 0; k < SLICES; k++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * k + 20, 3 + k, 18, 2100 + k));
+    end
+    wide = send_frame(f);
+
+    // spans above 16,384, where 2S folds into the lower half of the record span, and only the
+    // hypothesis +2 meets each record
+    c.span_a = 30772;
+    c.scale_a = 240;
+    c.span_b = 16386;
+    c.scale_b = 128;
+    c.gv = 150;
+    wait_input_drained();
+    commit_config(c);
+    f = random_frame(1);
+    for (int k = 0; k < SLICES; k++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * k + 30, 5, -42, 2200 + k));
+    end
+    void'(send_frame(f));
+    f = random_frame(0);
+    for (int k = 0; k < SLICES; k++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * k + 30, 5, 63, 2300 + k));
+    end
+    folded = send_frame(f);
+    wait_input_drained();
+    commit_config(default_config());
+
     ahb_expect(ADDR_ID, ID_VALUE);
     ahb_write(ADDR_ID, 32'h1234_5678);
     ahb_expect(ADDR_ID, ID_VALUE);
@@ -687,6 +788,12 @@ module rdh_top_tb;
     ahb_expect(12'hFFC, 0);
     check_status();
     check_config_registers(default_config());
+    if (wide.resolved_count != 6) begin
+      fail($sformatf("model: %0d wide-gate probes resolve, expected 6", wide.resolved_count));
+    end
+    if (folded.resolved_count != SLICES) begin
+      fail($sformatf("model: %0d probes of span 30772 resolve, expected %0d", folded.resolved_count, SLICES));
+    end
   endtask
 
   // dense: neighbourhoods beyond MATCH_WINDOW and frames of fresh neighbourhoods, timed against the rule
@@ -785,6 +892,27 @@ module rdh_top_tb;
     dense_burst(group_frame(1, 320, 0));
     dense_burst(group_frame(0, 320, 1));
     dense_lists();
+
+    // probes out of order over every slice, so the candidate store jumps back, in both banks.
+    // Long output stalls hold the slices with a probe at the matcher head.
+    wait_idle();
+    c = core_set;
+    c.gr = 2;
+    c.ga = 0;
+    commit_config(c);
+    stretch_period = 250;
+    stretch_low = 150;
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(record_frame(!i[0], 300, core_set)));
+      void'(send_frame(shuffled_probe_frame(i[0], 300, core_set)));
+
+      // an empty frame moves the second pair onto the other list bank
+      if (i == 0) begin
+        void'(send_frame(random_frame(1)));
+      end
+    end
+    wait_idle(40000);
+    stretch_period = 0;
   endtask
 
   // slice 0: each probe finds its record only at one end of its neighbourhood, so that a wrong
@@ -943,6 +1071,9 @@ module rdh_top_tb;
     expect_c equal;
     expect_c shifted;
     expect_c window;
+    expect_c suppressed;
+    expect_c waited[4];
+    int halo_values[SLICES][BEAMS];
     int up_u[SLICES];
     int down_u[SLICES];
     for (int k = 1; k < SLICES; k++) begin
@@ -1008,6 +1139,46 @@ module rdh_top_tb;
     expect_kept(equal, '{1, 0, 0, 1, 0, 0, 1, 0, 0});
     expect_kept(shifted, '{1, 0, 0});
     expect_kept(window, '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0});
+
+    // suppressed edge entries in the stitcher window, and edge entries that wait for a busy
+    // neighbour, in both directions
+    suppressed = send_frame(suppressed_edge_frame(0));
+    waited[0] = send_frame(wait_frame(0, 0, 0));
+    waited[1] = send_frame(wait_frame(0, 1, 0));
+    waited[2] = send_frame(wait_frame(0, 1, 1));
+    waited[3] = send_frame(wait_frame(0, 2, 1));
+    wait_idle();
+    if (suppressed.dropped != 2 * (SLICES - 1)) begin
+      fail($sformatf("model: %0d of the suppressed edge frame dropped, expected %0d", suppressed.dropped,
+                     2 * (SLICES - 1)));
+    end
+    foreach (waited[i]) begin
+      if (waited[i].dropped != ((i % 2 == 0) ? 4 : 3)) begin
+        fail($sformatf("model: wait frame %0d drops %0d", i, waited[i].dropped));
+      end
+    end
+
+    // halo rows at every slice edge in both banks, each value and then its complement
+    for (int k = 0; k < SLICES; k++) begin
+      for (int a = 0; a < BEAMS; a++) begin
+        halo_values[k][a] = random_in(3, 65532);
+      end
+    end
+    for (int invert = 0; invert < 2; invert++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send_frame(halo_frame(0, i[1], halo_values, invert[0])));
+      end
+    end
+
+    // stitcher windows on every boundary while the output stalls in long stretches
+    wait_idle();
+    stretch_period = 250;
+    stretch_low = 150;
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(stitch_frame(0, core_set, i[0])));
+    end
+    wait_idle(60000);
+    stretch_period = 0;
   endtask
 
   // stated outcomes held against the model itself
@@ -1247,6 +1418,7 @@ module rdh_top_tb;
     peak_t peaks[$];
     expect_c first;
     expect_c probes;
+    expect_c edge_overflow;
     config_t c;
     c = default_config();
     c.ga = 0;
@@ -1323,7 +1495,19 @@ module rdh_top_tb;
     end
     arrange(f, peaks, 0);
     void'(send_frame(f));
+
+    // slice 6 fills its upper records and overflows once, then takes a lower record, which
+    // counts no overflow
+    f = random_frame(1);
+    for (int j = 0; j < EDGE_RECORDS + 1; j++) begin
+      f.peaks.push_back(make_peak(448, j, 10 + j, 1200 + j));
+    end
+    f.peaks.push_back(make_peak(383, 12, -10, 1300));
+    edge_overflow = send_frame(f);
     check_status();
+    if (edge_overflow.err_overflow != 1) begin
+      fail($sformatf("model: %0d overflow errors at slice 6, expected 1", edge_overflow.err_overflow));
+    end
     if (probes.resolved_count != 2 + 8 + EDGE_RECORDS) begin
       fail($sformatf("model: %0d probes resolve, expected %0d", probes.resolved_count, 2 + 8 + EDGE_RECORDS));
     end
@@ -1382,6 +1566,19 @@ module rdh_top_tb;
     wait_idle(40000);
     valid_gap_pct = 0;
     ready_low_pct = 0;
+
+    // suppressor windows in every slice while the output stalls in long stretches
+    stretch_period = 250;
+    stretch_low = 150;
+    for (int i = 0; i < 4; i++) begin
+      int pair[];
+      pair = new[2];
+      pair[0] = i;
+      pair[1] = i + 4;
+      void'(send_frame(window_frame(0, core_set, i[0], pair)));
+    end
+    wait_idle(80000);
+    stretch_period = 0;
     check_status();
   endtask
 
