@@ -9,15 +9,25 @@ BENCH_RTL_ALL := $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 BENCH_RTL := $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_BIN := $(BENCH_DIR)/obj/rdh_top_tb
 
-.PHONY: bench bench-build bench-poppy $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-poppy bench-hold-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BIN)
 
+# the bench's main initial block becomes one C++ function of some 350,000 lines, which takes
+# the compiler a quarter of an hour at -Os and about a minute at -O0. It runs no slower
+# unoptimised, so its object alone is built at -O0 and without the precompiled header, which
+# is made at -Os.
+BENCH_SLOW_OBJECT := Vrdh_top_tb___024root__0.o
+
 $(BENCH_BIN): $(BENCH_TB) $(BENCH_RTL)
-	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	@mkdir -p $(BENCH_DIR)/obj
+	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module rdh_top_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o rdh_top_tb \
 	  $(BENCH_TB) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+	@printf '%s\n' '$(BENCH_SLOW_OBJECT): OPT_FAST := -O0' '$(BENCH_SLOW_OBJECT): VK_PCH_I_FAST :=' \
+	  > $(BENCH_DIR)/obj/bench_objects.mk
+	$(MAKE) -C $(BENCH_DIR)/obj -f Vrdh_top_tb.mk -f bench_objects.mk -j $(BENCH_THREADS) rdh_top_tb \
+	  >> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # a run passes only when its last line is BENCH PASS; the simulator's own report lines,
 # which start with '- ', follow $finish and are skipped
@@ -51,3 +61,18 @@ bench-poppy: $(BENCH_TB) $(BENCH_RTL)
 	  > run.log 2>&1; \
 	status=$$?; tail -n 3 run.log; \
 	test $$status = 0 && grep -v '^- ' run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# the backpressure run on a merger whose port register takes the next beat while
+# m_axis_tready is low; the run must end in BENCH FAIL with the hold message
+BENCH_HOLD_BAD := $(BENCH_DIR)/hold_bad
+
+bench-hold-bad:
+	@mkdir -p $(BENCH_HOLD_BAD)
+	patch -s -o - rtl/rdh_merger.sv tests/cases/bench_hold_bad/rdh_merger.patch > $(BENCH_HOLD_BAD)/rdh_merger.sv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-backpressure BENCH_DIR=$(BENCH_HOLD_BAD) \
+	  BENCH_RTL="$(filter-out rtl/rdh_merger.sv,$(BENCH_RTL)) $(BENCH_HOLD_BAD)/rdh_merger.sv" \
+	  > $(BENCH_HOLD_BAD)/make.log 2>&1
+	@grep -q '^BENCH FAIL backpressure' $(BENCH_HOLD_BAD)/logs/backpressure.log
+	@! grep -q '^BENCH PASS' $(BENCH_HOLD_BAD)/logs/backpressure.log
+	@grep -m 3 'm_axis beat changed while not taken' $(BENCH_HOLD_BAD)/logs/backpressure.log
+	@echo "bench-hold-bad: the beat changed under a low m_axis_tready was rejected"
