@@ -184,13 +184,15 @@ dict for {net_name pins} $early_nets {
 
 # balance the slices to the top
 # each slice's flops should see the edge when the top's flops do, that is
-# the slice's clock pin plus its own tree as its slow view gives it; the
-# top's leaves run deeper than a slice's tree, so delay buffers ahead of a
-# strong driver of each column's two slice pins make up the difference. The
-# view counts the pin's load without the slice's wire to its root buffer,
-# which a weak driver then meets 70 ps late in flat timing
+# the slice's clock pin plus its own tree; the top's leaves run deeper than
+# a slice's tree, so delay buffers ahead of a strong driver of each column's
+# two slice pins make up the difference. The view counts the pin's load
+# without the slice's wire to its root buffer and gives the tree at an ideal
+# edge: flat timing of the routed top and slices put the slice registers
+# 50 ps later than the view's mean tree did, so that excess is added
+set slice_tree_excess 50.0
 lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
-set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2}]
+set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2 + $slice_tree_excess}]
 set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
 set top_mean [mean_arrival $all_registers]
 for {set column 0} {$column < 4} {incr column} {
@@ -236,6 +238,7 @@ puts $stream "\nclock structure, late arrival from the clk pin with derates (ps)
 lassign [spread [late_arrivals $all_slice_pins]] first mean last
 puts $stream [format "slice clock pins          %6.1f to %6.1f, spread %5.1f" $first $last [expr {$last - $first}]]
 puts $stream [format "slice tree, by its view   %6.1f to %6.1f, without derates" $slice_tree_early $slice_tree_late]
+puts $stream [format "slice tree, as balanced    %6.1f, the view's mean and the flat excess" $slice_tree]
 for {set column 0} {$column < 4} {incr column} {
   if {![llength $registers($column)]} continue
   lassign [spread [late_arrivals $registers($column)]] low mean high
