@@ -96,3 +96,4 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 include mk/checks.mk
+include mk/flat.mk

@@ -1,0 +1,61 @@
+# flat timing of the whole hierarchy, in the open static timing analyzer
+# inputs default to the sign-off command's views of each level
+FLAT := $(BUILD)/flat
+FLAT_THREADS ?= 2
+FLAT_VIEWS ?= $(BUILD)/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_VIEWS)/rdh_top/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_VIEWS)/rdh_slice/layout/final.v
+FLAT_TOP_PARASITICS ?= $(FLAT_VIEWS)/rdh_top/parasitics
+FLAT_SLICE_PARASITICS ?= $(FLAT_VIEWS)/rdh_slice/parasitics
+FLAT_STA := sta -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_SCRIPTS := flow/flat/load.tcl flow/flat/flat_timing.tcl flow/flat/clock_tree.tcl
+
+# one session: script, mode, corner, output folder, further settings
+define flat_session
+	@mkdir -p $(4)
+	FLAT_OUT=$(4) SIGNOFF_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(3).spef FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(3).spef $(5) \
+	$(FLAT_STA) flow/flat/$(1).tcl > $(4)/$(1).log 2>&1; status=$$?; \
+	grep -h "^FIGURE\|^CHECK" $(4)/$(1).log; \
+	grep -q "^CHECK PASS" $(4)/$(1).log && exit $$status; \
+	echo "$(1) $(2) $(3) failed, see $(4)/$(1).log"; exit 1
+endef
+
+# a session on a bad input must stop with the named fault
+define flat_reject
+	@mkdir -p $(FLAT)/bad/$(1)
+	@echo "bad input $(1)"
+	@FLAT_OUT=$(FLAT)/bad/$(1) SIGNOFF_MODE=func FLAT_CORNER=SS \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/SS.spef FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/SS.spef $(3) \
+	$(FLAT_STA) flow/flat/$(2).tcl > $(FLAT)/bad/$(1)/$(2).log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "$(1): $(2) passed a bad input"; exit 1; fi; \
+	grep -q "^CHECK FAIL $(4)" $(FLAT)/bad/$(1)/$(2).log || { echo "$(1): $(2) did not fail on '$(4)'"; tail -5 $(FLAT)/bad/$(1)/$(2).log; exit 1; }; \
+	grep -h "^CHECK FAIL" $(FLAT)/bad/$(1)/$(2).log | head -3
+endef
+
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+
+.PHONY: flat flat-timing flat-clock flat-bad $(FLAT_SESSIONS:%=flat-timing-%)
+
+flat: flat-timing flat-clock
+flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
+
+$(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
+	$(call flat_session,flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT)/$*)
+
+# the insertion and skew limits hold at the slow corner; in shift the
+# clock gates are held open by scan_en, which the analyzer does not follow
+flat-clock:
+	$(call flat_session,clock_tree,func,SS,$(FLAT)/clock)
+
+CASES := tests/cases
+flat-bad:
+	$(call flat_reject,missing_file,flat_timing,FLAT_SLICE_SPEF=$(CASES)/flat_missing_file.spef,FLAT_SLICE_SPEF: no readable file)
+	$(call flat_reject,slice_missing,flat_timing,FLAT_TOP_NETLIST=$(CASES)/flat_slice_missing/rdh_top.v,link: instance u_slice7 is missing)
+	$(call flat_reject,wrong_design,flat_timing,FLAT_TOP_SPEF=$(CASES)/flat_wrong_design/rdh_top.spef,parasitics: .* is of design 'rdh_slice')
+	$(call flat_reject,sparse_parasitics,flat_timing,FLAT_TOP_SPEF=$(CASES)/flat_sparse_parasitics/rdh_top.spef,parasitics: [0-9]* loaded drivers are not annotated)
+	$(call flat_reject,unconstrained,flat_timing,FLAT_SDC=$(CASES)/flat_unconstrained/rdh_top.sdc,endpoints: [0-9]* unconstrained endpoints)
+	$(call flat_reject,clock_skewed,clock_tree,FLAT_TOP_NETLIST=$(CASES)/flat_clock_skewed/rdh_top.v FLAT_TOP_SPEF=$(CASES)/flat_clock_skewed/rdh_top.spef FLAT_SDC=$(CASES)/flat_clock_skewed/rdh_top.sdc FLAT_UNANNOTATED_ALLOWED=100,clk skew across the hierarchy)
+	@echo "flat-bad: every bad input was rejected"
