@@ -90,3 +90,25 @@ on this run's maps, ``make check-layout-slice``). The deck ran on 45 of
 the slice's 225 windows, as the command samples them; the drop figures
 count each SRAM at the power that its Liberty view gives (19.3 mW for the
 four), not the 2 mW each of the requirements, so they overstate the drop.
+
+Run ``slice-signoff-pass`` took commit ``5c7ba55`` through a full
+``signoff run --record`` on a clean copy. The layout is that of
+``slice-signoff-drc``; the bench now holds stimulus aimed at the five
+mutants that survived it (probes one bin past the range gate at each slice
+edge, a gate at which only a folded residue matches, out-of-order probes
+under long output stalls, and a list overflow by a lower record). Excerpt:
+``runs/excerpts/rdh_slice_signoff_pass.txt``.
+
+=====================================  ==================  ==================
+Figure                                 Limit               Result
+=====================================  ==================  ==================
+setup, SS / hold, FF                   >= 0                +52.3 ps / +7.3 ps
+static IR drop, worst rail             1%                  0.50% (3.15 mV)
+power, workload's full-rate window     ---                 33.0 mW (SS)
+line / branch coverage                 90%                 99.7% / 99.6%
+mutants, all / control                 85% / 70%           100% / 100%
+bench runs, total simulation time      40 s                20.9 s
+=====================================  ==================  ==================
+
+Verdict: SIGNOFF PASS, with 27 checks passed and none open. The deck ran
+on 45 of the slice's 225 windows, as the command samples them.
