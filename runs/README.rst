@@ -109,3 +109,73 @@ in the file named in the last column.
      - not routed
      - 30,702
      - top_route_trial.rst
+   * - slice-signoff-drc
+     - slice
+     - ECO on the deck marker, full sign-off
+     - +52.3 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 33,229
+     - slice_signoff.rst
+   * - slice-signoff-pass
+     - slice
+     - full sign-off, SIGNOFF PASS
+     - +52.3 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 33,229
+     - slice_signoff.rst
+   * - top-signoff-first
+     - top
+     - routed, full sign-off
+     - +32.0 (extracted)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 1 (deck)
+     - 29,424
+     - top_signoff.rst
+   * - top-signoff-second
+     - top
+     - routed, full sign-off
+     - +29.2 (extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 1 (deck)
+     - 29,893
+     - top_signoff.rst
+   * - flat-first
+     - both
+     - flat timing, second top
+     - -24.7 (SS)
+     - -506
+     - +5.6 (FF)
+     - ---
+     - ---
+     - ---
+     - flat_timing.rst
+   * - top-signoff-third
+     - top
+     - routed, full sign-off
+     - +50.1 (extracted)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 30,089
+     - top_signoff.rst
+   * - flat-second
+     - both
+     - flat timing, third top
+     - +38.8 (SS)
+     - 0
+     - +5.4 (FF)
+     - ---
+     - ---
+     - ---
+     - flat_timing.rst
