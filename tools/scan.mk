@@ -59,7 +59,7 @@ reset-x-bad:
 	@mkdir -p $(RESET_X_BAD)
 	sed 's/^module rdh_top (/module rdh_top_core (/' rtl/rdh_top.sv > $(RESET_X_BAD)/rdh_top_core.sv
 	grep -q '^module rdh_top_core (' $(RESET_X_BAD)/rdh_top_core.sv
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-poppy BENCH_DIR=$(RESET_X_BAD) \
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-four-state BENCH_DIR=$(RESET_X_BAD) \
 	  BENCH_RTL="$(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv rtl/rdh_top.sv,$(wildcard rtl/*.sv)) \
 	  $(wildcard models/*.sv) $(RESET_X_BAD)/rdh_top_core.sv tests/cases/reset_x_bad/rdh_top.sv" \
 	  > $(RESET_X_BAD)/make.log 2>&1

@@ -2,14 +2,14 @@ BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 BENCH_SEED ?= 1
 BENCH_RUNS := frames dense latency edges commit core_reset fabric_reset errors backpressure workload ahb
-BENCH_POPPY_RUN := core_reset
+BENCH_FOUR_STATE_RUN := core_reset
 
 BENCH_TB := tb/rdh_model_pkg.sv tb/rdh_tb_stimulus_pkg.sv tb/rdh_top_tb.sv
 BENCH_RTL_ALL := $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 BENCH_RTL := $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_BIN := $(BENCH_DIR)/obj/rdh_top_tb
 
-.PHONY: bench bench-build bench-poppy bench-hold-bad $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state bench-hold-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BIN)
 
@@ -53,11 +53,11 @@ bench: $(BENCH_BIN)
 	test $$failed = 0
 
 # four-state run of the reset case: no control output may be unknown once reset has acted
-bench-poppy: $(BENCH_TB) $(BENCH_RTL)
+bench-four-state: $(BENCH_TB) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(abspath $(BENCH_TB) $(BENCH_RTL)) > $(BENCH_DIR)/poppy/files.f
 	cd $(BENCH_DIR)/poppy && poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f files.f \
-	  --top rdh_top_tb --seed $(BENCH_SEED) +test=$(BENCH_POPPY_RUN) +seed=$(BENCH_SEED) +period_ns=1 \
+	  --top rdh_top_tb --seed $(BENCH_SEED) +test=$(BENCH_FOUR_STATE_RUN) +seed=$(BENCH_SEED) +period_ns=1 \
 	  > run.log 2>&1; \
 	status=$$?; tail -n 3 run.log; \
 	test $$status = 0 && grep -v '^- ' run.log | tail -n 1 | grep -qx 'BENCH PASS'
