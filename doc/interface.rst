@@ -202,6 +202,9 @@ the upper neighbour and 256 - 2W of its own.
 * An own peak that is in order but finds its 256 - 2W own places taken, or a
   neighbour record beyond W from that side, is not written and counts one
   overflow error. An order error is counted in place of an overflow error.
+* Each slice counts at most 255 order errors and 255 overflow errors in a
+  frame and holds that value for the rest of the frame. ERR_ORDER and
+  ERR_OVERFLOW add the counts of all slices when the frame's trailer is sent.
 * Record-only peaks are not counted as peaks of the slice. A peak near an
   edge is sent to the neighbour as a record whether or not its own slice
   writes it.
@@ -323,8 +326,11 @@ until the core has taken the set. A commit written while COMMIT_BUSY is high
 is ignored. The core applies the newest set it holds to every frame whose
 first beat it takes after the set arrived. A frame never changes its set.
 
-Status. The counters live in the core, count from 0 after a core reset and
-wrap at 65,536. The core sends a snapshot of all counters to the register
+Status. The counters live in the core and count from 0 after a core reset.
+FRAMES, PEAKS, DETECTIONS and DROPPED wrap at 65,536. The error counters
+ERR_ORDER, ERR_OVERFLOW and ERR_FORMAT saturate at 65,535 and hold that
+value until the next core reset, so that a count never reads small after
+many errors. The core sends a snapshot of all counters to the register
 file whenever the previous snapshot has been taken, so a read returns values
 at most about 20 ``hclk`` cycles old. CORE_READY is high when the core is out
 of reset and holds a configuration. Counter registers read 0 after a fabric

@@ -322,7 +322,7 @@ module rdh_ingress (
       if (head_send && head_peak) begin
         peak_count <= peak_count + 16'd1;
       end
-      if (head_send && !head_peak && row_index[10] || end_send && !row_index[10]) begin
+      if ((head_send && !head_peak && row_index[10] || end_send && !row_index[10]) && format_errors != 16'hffff) begin
         format_errors <= format_errors + 16'd1;
       end
     end

@@ -398,6 +398,13 @@ module rdh_merger #(
     end
   end
 
+  // error counts saturate
+  logic [16:0] order_total;
+  logic [16:0] overflow_total;
+
+  assign order_total = {1'b0, order_errors} + {6'd0, judge_data[10:0]};
+  assign overflow_total = {1'b0, overflow_errors} + {6'd0, judge_data[31:21]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       frames <= 16'd0;
@@ -412,8 +419,8 @@ module rdh_merger #(
       if (push_trailer) begin
         frames <= frames + 16'd1;
         dropped <= dropped + judge_peaks - frame_detections;
-        order_errors <= order_errors + {5'd0, judge_data[10:0]};
-        overflow_errors <= overflow_errors + {5'd0, judge_data[31:21]};
+        order_errors <= order_total[16] ? 16'hffff : order_total[15:0];
+        overflow_errors <= overflow_total[16] ? 16'hffff : overflow_total[15:0];
       end
     end
   end

@@ -1,12 +1,13 @@
 # posadas-rdh slice: limits from the specification
 kind = "block"
 kit = "asap7"
-# planned 24,000 placed cells; the ceiling is twice that
+# ceiling on synthesised cells, twice the specification's estimate of 24,000
 cells = 48000
 
 # the slice's share of the 3% static drop; the top takes 2.0%
 [limits]
 ir_drop_pct = 1.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M6"
@@ -29,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: 142.2 um square, routed at 52.7% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 20221

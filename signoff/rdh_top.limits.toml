@@ -1,12 +1,13 @@
 # posadas-rdh top: limits from the specification
 kind = "block"
 kit = "asap7"
-# planned 15,000 placed cells of the top's own; the ceiling is twice that
+# ceiling on the top's own synthesised cells, twice the specification's estimate of 15,000
 cells = 30000
 
 # the top's share of the 3% static drop; each slice takes 1.0%
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -96,3 +97,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# outline frozen with the RTL: 603.6 x 335.7 um, from the frozen slice outline
+[[goal]]
+figure = "die_area_um2"
+max = 202629
