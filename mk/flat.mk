@@ -8,7 +8,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_VIEWS)/rdh_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_VIEWS)/rdh_top/parasitics
 FLAT_SLICE_PARASITICS ?= $(FLAT_VIEWS)/rdh_slice/parasitics
 FLAT_STA := sta -no_splash -threads $(FLAT_THREADS) -exit
-FLAT_SCRIPTS := flow/flat/load.tcl flow/flat/flat_timing.tcl flow/flat/clock_tree.tcl
+FLAT_SCRIPTS := flow/flat/load.tcl flow/flat/flat_timing.tcl flow/flat/clock_tree.tcl flow/flat/view_clock.tcl
 
 # one session: script, mode, corner, output folder, further settings
 define flat_session
@@ -47,8 +47,12 @@ $(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
 
 # the insertion and skew limits hold at the slow corner; in shift the
 # clock gates are held open by scan_en, which the analyzer does not follow
+# the slice's registers are also held within 10 ps of where the top's
+# timing through the slice's view puts them
+FLAT_SLICE_VIEW ?= $(SLICE)/rdh_slice_SS.lib
 flat-clock:
-	$(call flat_session,clock_tree,func,SS,$(FLAT)/clock)
+	$(call flat_session,view_clock,func,SS,$(FLAT)/view,FLAT_SLICE_AS_VIEW=1 FLAT_SLICE_VIEW=$(FLAT_SLICE_VIEW))
+	$(call flat_session,clock_tree,func,SS,$(FLAT)/clock,FLAT_VIEW_PREDICTION=$(FLAT)/view/view_prediction.txt)
 
 CASES := tests/cases
 flat-bad:
@@ -57,5 +61,8 @@ flat-bad:
 	$(call flat_reject,wrong_design,flat_timing,FLAT_TOP_SPEF=$(CASES)/flat_wrong_design/rdh_top.spef,parasitics: .* is of design 'rdh_slice')
 	$(call flat_reject,sparse_parasitics,flat_timing,FLAT_TOP_SPEF=$(CASES)/flat_sparse_parasitics/rdh_top.spef,parasitics: [0-9]* loaded drivers are not annotated)
 	$(call flat_reject,unconstrained,flat_timing,FLAT_SDC=$(CASES)/flat_unconstrained/rdh_top.sdc,endpoints: [0-9]* unconstrained endpoints)
-	$(call flat_reject,clock_skewed,clock_tree,FLAT_TOP_NETLIST=$(CASES)/flat_clock_skewed/rdh_top.v FLAT_TOP_SPEF=$(CASES)/flat_clock_skewed/rdh_top.spef FLAT_SDC=$(CASES)/flat_clock_skewed/rdh_top.sdc FLAT_UNANNOTATED_ALLOWED=100,clk skew across the hierarchy)
+	$(call flat_reject,clock_skewed,clock_tree,FLAT_TOP_NETLIST=$(CASES)/flat_clock_skewed/rdh_top.v FLAT_TOP_SPEF=$(CASES)/flat_clock_skewed/rdh_top.spef FLAT_SDC=$(CASES)/flat_clock_skewed/rdh_top.sdc FLAT_UNANNOTATED_ALLOWED=100 FLAT_VIEW_PREDICTION=$(CASES)/flat_view_error/view_prediction.txt,clk skew across the hierarchy)
+	$(call flat_reject,view_error,clock_tree,FLAT_VIEW_PREDICTION=$(CASES)/flat_view_error/view_prediction.txt,u_slice0 registers .* off the view's prediction)
+	$(call flat_reject,view_unparsed,clock_tree,FLAT_VIEW_PREDICTION=$(CASES)/flat_view_unparsed/view_prediction.txt,view prediction: unparsed line)
+	$(call flat_reject,view_missing,clock_tree,FLAT_VIEW_PREDICTION=$(CASES)/flat_view_missing.txt,FLAT_VIEW_PREDICTION: no readable file)
 	@echo "flat-bad: every bad input was rejected"

@@ -6,6 +6,21 @@ set skew_limit [setting FLAT_SKEW_LIMIT 100]
 if {![sta::crpr_enabled]} { fail "common path pessimism removal is off" }
 puts "clock tree of rdh_top with eight routed slices, mode $mode, corner $corner"
 
+# view prediction, read first so that a bad file stops the session early
+# the top is balanced from the slice's timing view, so each slice's
+# registers must land where the view puts them
+set prediction_file [input_file FLAT_VIEW_PREDICTION]
+set view_limit [setting FLAT_VIEW_ERROR_LIMIT 10]
+set stream [open $prediction_file r]
+set predicted [dict create]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(u_slice\d)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> slice pin slew registers]} {
+    fail "view prediction: unparsed line '$line' in $prediction_file"
+  }
+  dict set predicted $slice $registers
+}
+close $stream
+
 # clock sinks
 # flops and sram clock pins; clock gates pass the clock on and are no sinks
 proc clock_sinks {clock} {
@@ -190,6 +205,24 @@ foreach slice $slices {
 }
 set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
 puts [format "FIGURE clock_clk_slice_pin_spread_ns %.4f" [expr {$spread / 1000.0}]]
+
+# view prediction
+set worst_error 0.0
+foreach slice $slices {
+  if {![dict exists $predicted $slice]} { fail "view prediction: no line for $slice" }
+  set names [lsearch -all -inline -glob $everything $slice/*]
+  set total 0.0
+  foreach name $names { set total [expr {$total + ($late($name) + $early($name)) / 2.0}] }
+  set measured [expr {$total / [llength $names]}]
+  set error [expr {$measured - [dict get $predicted $slice]}]
+  puts [format "  %s registers at %.1f ps, the view predicts %.1f ps, error %+.1f ps" \
+    $slice $measured [dict get $predicted $slice] $error]
+  if {abs($error) > abs($worst_error)} { set worst_error $error }
+  if {abs($error) > $view_limit} {
+    lappend faults [format "%s registers %.1f ps off the view's prediction, limit %s" $slice $error $view_limit]
+  }
+}
+puts [format "FIGURE clock_clk_view_error_ns %.4f" [expr {$worst_error / 1000.0}]]
 
 # fabric clock
 # hclk enters on the west edge and serves the register file alone; it is

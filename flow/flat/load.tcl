@@ -35,10 +35,17 @@ if {$corner ni {SS FF}} { fail "FLAT_CORNER must be SS or FF, not $corner" }
 set output [setting FLAT_OUT]
 file mkdir $output
 
+# the view session reads the slice as its timing view, as the top's own
+# flow and sign-off do, to give the arrival that the view predicts
+set view_session [expr {[setting FLAT_SLICE_AS_VIEW 0] == 1}]
 set top_netlist [input_file FLAT_TOP_NETLIST]
-set slice_netlist [input_file FLAT_SLICE_NETLIST]
 set top_spef [input_file FLAT_TOP_SPEF]
-set slice_spef [input_file FLAT_SLICE_SPEF]
+if {$view_session} {
+  set slice_view [input_file FLAT_SLICE_VIEW]
+} else {
+  set slice_netlist [input_file FLAT_SLICE_NETLIST]
+  set slice_spef [input_file FLAT_SLICE_SPEF]
+}
 set sdc [input_file FLAT_SDC $repository/constraints/rdh_top.sdc]
 
 # cell views of the corner
@@ -64,7 +71,13 @@ foreach library $libraries {
 # netlists
 # the slice is read as its routed netlist, never as its timing view, so
 # every slice instance must resolve to that module
-foreach netlist [list $slice_netlist $top_netlist] {
+if {$view_session} {
+  read_liberty $slice_view
+  set netlists [list $top_netlist]
+} else {
+  set netlists [list $slice_netlist $top_netlist]
+}
+foreach netlist $netlists {
   if {[catch {read_verilog $netlist} message]} { fail "netlist $netlist: $message" }
 }
 # physical cells without a timing view, such as taps, may stay unlinked
@@ -79,8 +92,9 @@ set slices {}
 for {set index 0} {$index < 8} {incr index} {
   set cell [get_cells -quiet u_slice$index]
   if {![llength $cell]} { fail "link: instance u_slice$index is missing from $top_netlist" }
-  if {[get_property $cell ref_name] ne "rdh_slice" || ![get_property $cell is_hierarchical]} {
-    fail "link: u_slice$index is not linked to the rdh_slice netlist"
+  set hierarchical [expr {[get_property $cell is_hierarchical] ? 1 : 0}]
+  if {[get_property $cell ref_name] ne "rdh_slice" || $hierarchical == $view_session} {
+    fail "link: u_slice$index is not linked to the rdh_slice [expr {$view_session ? {view} : {netlist}}]"
   }
   lappend slices u_slice$index
 }
@@ -88,7 +102,9 @@ set extra [get_cells -quiet -filter "ref_name == rdh_slice" *]
 if {[llength $extra] != 8} { fail "link: [llength $extra] instances of rdh_slice, not 8" }
 
 # parasitics
-foreach {path design} [list $top_spef rdh_top $slice_spef rdh_slice] {
+set spefs [list $top_spef rdh_top]
+if {!$view_session} { lappend spefs $slice_spef rdh_slice }
+foreach {path design} $spefs {
   set found [spef_design $path]
   if {$found ne $design} { fail "parasitics: $path is of design '$found', not $design" }
 }
@@ -97,8 +113,10 @@ foreach {path design} [list $top_spef rdh_top $slice_spef rdh_slice] {
 sta::redirect_string_begin
 set status [catch {
   read_spef $top_spef
-  foreach slice $slices {
-    read_spef -path $slice $slice_spef
+  if {!$view_session} {
+    foreach slice $slices {
+      read_spef -path $slice $slice_spef
+    }
   }
 } message]
 set spef_messages [sta::redirect_string_end]

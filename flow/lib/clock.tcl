@@ -34,9 +34,8 @@ proc clock_run {name master input x_from x_to y span} {
   return $net
 }
 
-# the earliest and latest clock tree path inside a hardened block, as its
-# view gives them, at the first input slew of the table that reaches the
-# given one
+# earliest and latest clock tree path inside a hardened block, as its view
+# gives them, interpolated at the input slew
 proc view_clock_tree_delay {lib_file pin slew} {
   set stream [open $lib_file]
   set text [read $stream]
@@ -50,13 +49,31 @@ proc view_clock_tree_delay {lib_file pin slew} {
     set table [string first "lu_table_template($template)" $text]
     regexp -start $table {index_1\("([^"]*)"\)} $text -> index
     set slews [split $index ,]
-    set column [expr {[llength $slews] - 1}]
-    for {set k 0} {$k < [llength $slews]} {incr k} {
-      if {[lindex $slews $k] >= $slew} { set column $k; break }
-    }
-    lappend delays [lindex [split $values ,] $column]
+    set values [split $values ,]
+    set last [expr {[llength $slews] - 1}]
+    set k 0
+    while {$k < $last - 1 && [lindex $slews [expr {$k + 1}]] < $slew} { incr k }
+    set x0 [lindex $slews $k]
+    set x1 [lindex $slews [expr {$k + 1}]]
+    set y0 [lindex $values $k]
+    set y1 [lindex $values [expr {$k + 1}]]
+    lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
   }
   return $delays
+}
+
+# mean of the early and late arrival at a block's registers past its clock
+# pin, from the view at the pin's slew, with the constraints' on-chip
+# variation on each side as the timing tool applies it to the block's arcs
+proc view_register_arrival {lib_file pin slew derate} {
+  lassign [view_clock_tree_delay $lib_file $pin $slew] early late
+  expr {((1.0 - $derate) * $early + (1.0 + $derate) * $late) / 2.0}
+}
+
+proc pin_slew {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin slew_max_rise]}] }
+  expr {$total / [llength $pins]}
 }
 
 proc pin_arrival {pin} {

@@ -184,15 +184,12 @@ dict for {net_name pins} $early_nets {
 
 # balance the slices to the top
 # each slice's flops should see the edge when the top's flops do, that is
-# the slice's clock pin plus its own tree; the top's leaves run deeper than
-# a slice's tree, so delay buffers ahead of a strong driver of each column's
-# two slice pins make up the difference. The view counts the pin's load
-# without the slice's wire to its root buffer and gives the tree at an ideal
-# edge: flat timing of the routed top and slices put the slice registers
-# 50 ps later than the view's mean tree did, so that excess is added
-set slice_tree_excess 50.0
-lassign [view_clock_tree_delay $slice_build/rdh_slice_SS.lib clk 20] slice_tree_early slice_tree_late
-set slice_tree [expr {($slice_tree_early + $slice_tree_late) / 2 + $slice_tree_excess}]
+# the slice's clock pin plus its own tree as the slice's view gives it at
+# the slew of the pin; the top's leaves run deeper than a slice's tree, so
+# delay buffers ahead of a strong driver of each column's two slice pins
+# make up the difference
+set slice_view $slice_build/rdh_slice_SS.lib
+set derate 0.05
 set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
 set top_mean [mean_arrival $all_registers]
 for {set column 0} {$column < 4} {incr column} {
@@ -209,15 +206,28 @@ for {set column 0} {$column < 4} {incr column} {
   foreach iterm $iterms { $iterm connect $slice_net }
   set driver_input [[$block findInst clock_slice$column] findITerm A]
   estimate_parasitics -placement
+  set slew($column) [pin_slew $pins]
+  set slice_tree($column) [view_register_arrival $slice_view clk $slew($column) $derate]
   for {set count 0} {$count < 16} {incr count} {
-    if {$top_mean - [mean_arrival $pins] - $slice_tree < 8.0} break
+    set early [expr {$top_mean - [mean_arrival $pins] - $slice_tree($column)}]
+    if {$early <= 0.0} break
     set input [$driver_input getNet]
     $driver_input disconnect
-    $driver_input connect [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
+    set delayed [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
+    $driver_input connect $delayed
     estimate_parasitics -placement
+    # a buffer that leaves the slices further from the top's flops comes out again
+    if {abs($top_mean - [mean_arrival $pins] - $slice_tree($column)) > $early} {
+      $driver_input disconnect
+      $driver_input connect $input
+      odb::dbInst_destroy [$block findInst clock_delay_slice${column}_$count]
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
   }
-  puts [format "clock: column %d slice pins at %.1f ps, slice flops at %.1f ps against %.1f ps, %d delay buffers" \
-    $column [mean_arrival $pins] [expr {[mean_arrival $pins] + $slice_tree}] $top_mean $count]
+  puts [format "clock: column %d slice pins at %.1f ps (slew %.1f), slice flops at %.1f ps against %.1f ps, %d delay buffers" \
+    $column [mean_arrival $pins] $slew($column) [expr {[mean_arrival $pins] + $slice_tree($column)}] $top_mean $count]
 }
 set_dont_use [get_lib_cells */*_SL]
 detailed_placement
@@ -237,8 +247,11 @@ set stream [open $build/4_cts.clock.rpt a]
 puts $stream "\nclock structure, late arrival from the clk pin with derates (ps)"
 lassign [spread [late_arrivals $all_slice_pins]] first mean last
 puts $stream [format "slice clock pins          %6.1f to %6.1f, spread %5.1f" $first $last [expr {$last - $first}]]
-puts $stream [format "slice tree, by its view   %6.1f to %6.1f, without derates" $slice_tree_early $slice_tree_late]
-puts $stream [format "slice tree, as balanced    %6.1f, the view's mean and the flat excess" $slice_tree]
+for {set column 0} {$column < 4} {incr column} {
+  lassign [view_clock_tree_delay $slice_view clk $slew($column)] early late
+  puts $stream [format "column %d slice tree       %6.1f to %6.1f by the view at %.1f ps slew, %6.1f as balanced" \
+    $column $early $late $slew($column) $slice_tree($column)]
+}
 for {set column 0} {$column < 4} {incr column} {
   if {![llength $registers($column)]} continue
   lassign [spread [late_arrivals $registers($column)]] low mean high
