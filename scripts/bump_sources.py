@@ -10,8 +10,10 @@ PAD = 20.0
 # a pad meets each strap under it along its whole length, so the strap is
 # fed at points this far apart across the pad rather than at its centre
 STEP = 2.5
-# VDD bumps start 25 um in from the south-west corner, and VSS bumps sit 25 um further in x and y
-ORIGIN = {"VDD": 25.0, "VSS": 50.0}
+# first bump of each array from the die's south-west corner; seven rows and
+# twelve columns of each rail, 25 um apart diagonally, put a bump of each
+# rail within 22 um of every slice's centre
+ORIGIN = {"VDD": (14.0, 5.0), "VSS": (39.0, 30.0)}
 
 
 def read_straps(path, layer):
@@ -39,9 +41,9 @@ def read_straps(path, layer):
 
 def feed_points(die, straps, net):
     points = []
-    x = die[0] + ORIGIN[net]
+    x = die[0] + ORIGIN[net][0]
     while x < die[2]:
-        y = die[1] + ORIGIN[net]
+        y = die[1] + ORIGIN[net][1]
         while y < die[3]:
             for strap_x, low, high in straps.get(net, []):
                 if abs(strap_x - x) > PAD / 2:
@@ -60,7 +62,12 @@ def main():
     parser.add_argument("def_path", help="the top's routed DEF")
     parser.add_argument("output", help="TOML file that the top's configuration includes")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--origin", action="append", default=[], metavar="NET=X,Y",
+                        help="first bump of a net's array, in um from the die's south-west corner")
     arguments = parser.parse_args()
+    for item in arguments.origin:
+        net, place = item.split("=")
+        ORIGIN[net] = tuple(float(value) for value in place.split(","))
 
     die, straps = read_straps(arguments.def_path, arguments.layer)
     lines = [f"# written by scripts/bump_sources.py from the {arguments.layer} straps of {arguments.def_path}; rerun it when the grid or the outline changes", "[power]"]

@@ -13,12 +13,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 5.4
-# at a 12.5 um pitch the mesh itself dropped 10 mV on the way to the slices,
-# so each rail has an M8 and an M9 strap every 6.4 um, as close as pdngen
-# lets straps of 1.6 um stand
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.2
+# M7 carries almost no signal over the slices, so its straps stand every
+# 5.4 um, one for each pair of the slices' M6 pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 2.7
+# the slices' supply current crosses the M8 and M9 mesh from the bumps,
+# which set most of the top's drop, so each rail has straps of the layers'
+# largest width, 2 um, every 6 um, with the 1 um spacing that wide metal needs
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
