@@ -169,12 +169,15 @@ foreach column {0 1 2 3} {
   }
 }
 set early_count 0
+# a delay buffer drives every flop of its group, and BUFx2 broke the clock
+# slew limit above about 16 of them, so larger groups take BUFx4
 dict for {net_name pins} $early_nets {
+  set early_buffer [expr {[llength $pins] > 8 ? "BUFx4_ASAP7_75t_R" : $delay_buffer}]
   for {set count 0} {$count < 16} {incr count} {
     if {$latest - [mean_arrival $pins] < 8.0} break
     set net_name [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     incr early_count
-    insert_buffer -buffer_cell $delay_buffer -net $net_name -load_pins $pins \
+    insert_buffer -buffer_cell $early_buffer -net $net_name -load_pins $pins \
       -buffer_name clock_delay_early$early_count -net_name clock_delay_early${early_count}_net
     estimate_parasitics -placement
   }
