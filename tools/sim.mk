@@ -1,7 +1,7 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 BENCH_SEED ?= 1
-BENCH_RUNS := frames dense latency edges commit core_reset fabric_reset errors backpressure workload ahb
+BENCH_RUNS := frames dense latency edges commit core_reset fabric_reset errors backpressure workload ahb saturation
 BENCH_FOUR_STATE_RUN := core_reset
 
 BENCH_TB := tb/rdh_model_pkg.sv tb/rdh_tb_stimulus_pkg.sv tb/rdh_top_tb.sv
@@ -9,7 +9,7 @@ BENCH_RTL_ALL := $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 BENCH_RTL := $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_BIN := $(BENCH_DIR)/obj/rdh_top_tb
 
-.PHONY: bench bench-build bench-four-state bench-hold-bad $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state bench-hold-bad bench-saturation-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BIN)
 
@@ -76,3 +76,18 @@ bench-hold-bad:
 	@! grep -q '^BENCH PASS' $(BENCH_HOLD_BAD)/logs/backpressure.log
 	@grep -m 3 'm_axis beat changed while not taken' $(BENCH_HOLD_BAD)/logs/backpressure.log
 	@echo "bench-hold-bad: the beat changed under a low m_axis_tready was rejected"
+
+# the saturation run on a merger whose error counters wrap; the run must end
+# in BENCH FAIL on the error register
+BENCH_SATURATION_BAD := $(BENCH_DIR)/saturation_bad
+
+bench-saturation-bad:
+	@mkdir -p $(BENCH_SATURATION_BAD)
+	patch -s -o - rtl/rdh_merger.sv tests/cases/bench_saturation_bad/rdh_merger.patch > $(BENCH_SATURATION_BAD)/rdh_merger.sv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-saturation BENCH_DIR=$(BENCH_SATURATION_BAD) \
+	  BENCH_RTL="$(filter-out rtl/rdh_merger.sv,$(BENCH_RTL)) $(BENCH_SATURATION_BAD)/rdh_merger.sv" \
+	  > $(BENCH_SATURATION_BAD)/make.log 2>&1
+	@grep -q '^BENCH FAIL saturation' $(BENCH_SATURATION_BAD)/logs/saturation.log
+	@! grep -q '^BENCH PASS' $(BENCH_SATURATION_BAD)/logs/saturation.log
+	@grep -m 2 'register 040 reads\|register 044 reads' $(BENCH_SATURATION_BAD)/logs/saturation.log
+	@echo "bench-saturation-bad: the wrapping error counters were rejected"
