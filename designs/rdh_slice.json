@@ -62,7 +62,8 @@
    "+test=errors",
    "+test=backpressure",
    "+test=workload",
-   "+test=ahb"
+   "+test=ahb",
+   "+test=saturation"
   ],
   "timescale": "1ns/1ps"
  },

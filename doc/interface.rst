@@ -202,6 +202,8 @@ the upper neighbour and 256 - 2W of its own.
 * An own peak that is in order but finds its 256 - 2W own places taken, or a
   neighbour record beyond W from that side, is not written and counts one
   overflow error. An order error is counted in place of an overflow error.
+  A neighbour record that is not written counts in the slice that receives
+  it.
 * Each slice counts at most 255 order errors and 255 overflow errors in a
   frame and holds that value for the rest of the frame. ERR_ORDER and
   ERR_OVERFLOW add the counts of all slices when the frame's trailer is sent.

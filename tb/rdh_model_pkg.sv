@@ -7,6 +7,8 @@ package rdh_model_pkg;
   localparam int BEAMS = 16;
   localparam int ROW_BEATS = 1024;
   localparam int LIST_RECORDS = 256;
+  localparam int SLICE_ERROR_LIMIT = 255;
+  localparam int COUNTER_LIMIT = 65535;
 
   // list and store sizes follow the matcher window
   localparam int STORE_DEPTH = 2 * MATCH_WINDOW;
@@ -188,6 +190,8 @@ package rdh_model_pkg;
     int rows_before = ROW_BEATS;
     int rows_after = 0;
     bit noise = 0;
+    // row beats that the frame does not deliver, taken from what its slab bank held before
+    bit kept_beat[ROW_BEATS];
 
     function new(bit chirp_value);
       chirp = chirp_value;
@@ -196,7 +200,7 @@ package rdh_model_pkg;
     function bit row_delivered(int r, int a);
       int beat;
       beat = 2 * r + a / 8;
-      if (beat < rows_before) begin
+      if (beat < rows_before || kept_beat[beat]) begin
         return 1;
       end
       return rows_before >= ROW_BEATS && beat < rows_before + rows_after;
@@ -236,6 +240,8 @@ package rdh_model_pkg;
     int err_order;
     int err_overflow;
     int err_format;
+    int slice_order[SLICES];
+    int slice_overflow[SLICES];
     logic [127:0] trailer;
     logic [127:0] det_q[SLICES][$];
     int det_seq[SLICES][$];
@@ -293,6 +299,8 @@ package rdh_model_pkg;
     int total_order;
     int total_overflow;
     int total_format;
+    int bank_image[2][ROW_BEATS][8];
+    bit bank_known[2][ROW_BEATS];
 
     function new();
       core_reset();
@@ -314,6 +322,16 @@ package rdh_model_pkg;
       total_order = 0;
       total_overflow = 0;
       total_format = 0;
+
+      // a reset can cut a frame's rows short, so the bank contents are no longer known
+      foreach (bank_known[b, i]) begin
+        bank_known[b][i] = 0;
+      end
+    endfunction
+
+    // error counters hold at their limit
+    function int saturate(int value, int limit);
+      return (value > limit) ? limit : value;
     endfunction
 
     function record_t prev_record(int k, int position);
@@ -385,6 +403,17 @@ package rdh_model_pkg;
       foreach (e.out_cycle[i]) begin
         e.out_cycle[i] = -1;
         e.taken_cycle[i] = -1;
+      end
+
+      // rows the frame does not deliver keep what its bank held
+      for (int beat = 0; beat < ROW_BEATS; beat++) begin
+        f.kept_beat[beat] = 0;
+        if (beat >= f.rows_before && !f.row_delivered(beat / 2, 8 * (beat % 2)) && bank_known[e.number % 2][beat]) begin
+          f.kept_beat[beat] = 1;
+          for (int b = 0; b < 8; b++) begin
+            f.image[beat/2][8*(beat%2)+b] = bank_image[e.number%2][beat][b];
+          end
+        end
       end
 
       if (e.no_candidates) begin
@@ -590,9 +619,9 @@ package rdh_model_pkg;
         rec.v = v;
         rec.span = span;
         if (p.r < last_bin[k]) begin
-          e.err_order++;
+          e.slice_order[k]++;
         end else if (cur_own[k].size() >= OWN_RECORDS) begin
-          e.err_overflow++;
+          e.slice_overflow[k]++;
         end else begin
           last_bin[k] = p.r;
           cur_own[k].push_back(rec);
@@ -600,7 +629,7 @@ package rdh_model_pkg;
         end
         if (k > 0 && p.r - base < cfg.gr) begin
           if (cur_hi[k-1].size() >= EDGE_RECORDS) begin
-            e.err_overflow++;
+            e.slice_overflow[k-1]++;
           end else begin
             cur_hi[k-1].push_back(rec);
             e.list_writes[k-1]++;
@@ -608,11 +637,30 @@ package rdh_model_pkg;
         end
         if (k < SLICES - 1 && base + SLICE_BINS - 1 - p.r < cfg.gr) begin
           if (cur_lo[k+1].size() >= EDGE_RECORDS) begin
-            e.err_overflow++;
+            e.slice_overflow[k+1]++;
           end else begin
             cur_lo[k+1].push_back(rec);
             e.list_writes[k+1]++;
           end
+        end
+      end
+
+      // the slice that would write the record counts the error, at most 255 a frame
+      for (int k = 0; k < SLICES; k++) begin
+        e.err_order += saturate(e.slice_order[k], SLICE_ERROR_LIMIT);
+        e.err_overflow += saturate(e.slice_overflow[k], SLICE_ERROR_LIMIT);
+      end
+
+      // the bank keeps the rows this frame delivered; rows sent after the peaks of a short
+      // frame carry data of their own
+      for (int beat = 0; beat < ROW_BEATS; beat++) begin
+        if (beat < f.rows_before) begin
+          bank_known[e.number%2][beat] = 1;
+          for (int b = 0; b < 8; b++) begin
+            bank_image[e.number%2][beat][b] = f.image[beat/2][8*(beat%2)+b];
+          end
+        end else if (beat < f.rows_before + f.rows_after) begin
+          bank_known[e.number%2][beat] = 0;
         end
       end
 
@@ -646,9 +694,9 @@ package rdh_model_pkg;
       total_peaks += e.peak_count;
       total_detections += e.detections;
       total_dropped += e.dropped;
-      total_order += e.err_order;
-      total_overflow += e.err_overflow;
-      total_format += e.err_format;
+      total_order = saturate(total_order + e.err_order, COUNTER_LIMIT);
+      total_overflow = saturate(total_overflow + e.err_overflow, COUNTER_LIMIT);
+      total_format = saturate(total_format + e.err_format, COUNTER_LIMIT);
       return e;
     endfunction
   endclass

@@ -601,9 +601,9 @@ module rdh_top_tb;
     ahb_expect(ADDR_PEAKS, 32'(model.total_peaks % 65536));
     ahb_expect(ADDR_DETECTIONS, 32'(model.total_detections % 65536));
     ahb_expect(ADDR_DROPPED, 32'(model.total_dropped % 65536));
-    ahb_expect(ADDR_ERR_ORDER, 32'(model.total_order % 65536));
-    ahb_expect(ADDR_ERR_OVERFLOW, 32'(model.total_overflow % 65536));
-    ahb_expect(ADDR_ERR_FORMAT, 32'(model.total_format % 65536));
+    ahb_expect(ADDR_ERR_ORDER, 32'(model.total_order));
+    ahb_expect(ADDR_ERR_OVERFLOW, 32'(model.total_overflow));
+    ahb_expect(ADDR_ERR_FORMAT, 32'(model.total_format));
   endtask
 
   // core reset with beats offered throughout; frame 0 is offered from the cycle the pin rises
@@ -1515,6 +1515,20 @@ module rdh_top_tb;
       fail($sformatf("model: %0d order and %0d overflow errors, expected 2 and %0d", first.err_order,
                      first.err_overflow, 11 + 10 - EDGE_RECORDS));
     end
+
+    // ERR_FORMAT past 65,535: one frame of extra row beats, then a short frame that must not wrap it
+    f = random_frame(0);
+    f.rows_before = ROW_BEATS + (COUNTER_LIMIT - model.total_format);
+    f.peaks.push_back(make_peak(200, 3, 7, 2000));
+    void'(send_frame(f));
+    f = short_frame(1, 300);
+    f.peaks.push_back(make_peak(100, 5, -7, 2100));
+    void'(send_frame(f));
+    wait_idle(80000);
+    check_status();
+    if (model.total_format != COUNTER_LIMIT) begin
+      fail($sformatf("model: %0d format errors, expected %0d", model.total_format, COUNTER_LIMIT));
+    end
   endtask
 
   // backpressure on both streams, output held across a frame edge
@@ -1814,6 +1828,100 @@ module rdh_top_tb;
     end
   endtask
 
+  // saturation: more than 255 order and overflow errors in one slice and frame, then the
+  // error registers driven past 65,535
+  task automatic test_saturation();
+    frame_c f;
+    expect_c heavy;
+    expect_c probes;
+    expect_c e;
+    expect_c first;
+    int count;
+    longint start;
+
+    // slice 3 fills its own records, overflows 300 times in order and then counts 300 order
+    // errors; slice 5 sends 300 lower edge records, so slice 4 overflows 296 times on records alone
+    f = random_frame(0);
+    for (int j = 0; j < OWN_RECORDS; j++) begin
+      f.peaks.push_back(make_peak(192 + 2 + (j * 56) / OWN_RECORDS, j % BEAMS, (j % 100) - 50, 300 + j));
+    end
+    for (int j = 0; j < 300; j++) begin
+      f.peaks.push_back(make_peak(249, j % BEAMS, (j % 90) - 45, 600 + j));
+      f.peaks.push_back(make_peak(320 + j % 2, j % BEAMS, 20 - j % 40, 700 + j));
+    end
+    for (int j = 0; j < 300; j++) begin
+      f.peaks.push_back(make_peak(240, j % BEAMS, 45 - j % 90, 900 + j));
+    end
+    heavy = send_frame(f);
+    check_status();
+    if (heavy.slice_order[3] != 300 || heavy.slice_overflow[3] != 300 || heavy.slice_overflow[4] != 296 ||
+        heavy.slice_order[5] != 149 || heavy.err_order != 404 || heavy.err_overflow != 510) begin
+      fail($sformatf("model: heavy frame counts order %0d/%0d/%0d, overflow %0d/%0d, totals %0d and %0d",
+                     heavy.slice_order[3], heavy.slice_order[4], heavy.slice_order[5], heavy.slice_overflow[3],
+                     heavy.slice_overflow[4], heavy.err_order, heavy.err_overflow));
+    end
+
+    // each probe meets one of slice 3's records by beam and velocity, so it resolves only
+    // when the list holds that record and none of the refused ones took its place
+    f = random_frame(1);
+    for (int j = 0; j < OWN_RECORDS; j += 31) begin
+      f.peaks.push_back(make_peak(192 + 2 + (j * 56) / OWN_RECORDS, j % BEAMS,
+                                  doppler_of(16 * ((j % 100) - 50), core_set, 1), 1500 + j));
+    end
+    probes = send_frame(f);
+    wait_idle();
+    if (probes.resolved_count == 0) begin
+      fail("model: no probe of slice 3's list resolves");
+    end
+
+    // every slice counts 255 order errors a frame at one edge and sends its 256 peaks as records
+    // across it, so that its partner overflows 252 times; the frames have no rows, and all but the
+    // first have no candidates, being of one chirp, which keeps them at one beat a cycle
+    start = cycle;
+    count = 0;
+    while (model.total_order < COUNTER_LIMIT || model.total_overflow < COUNTER_LIMIT) begin
+      f = new(0);
+      f.rows_before = 0;
+      for (int j = 0; j < 256; j++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          int bin;
+          if (k % 2 == 0) begin
+            bin = SLICE_BINS * k + ((j == 0) ? 63 : 62);
+          end else begin
+            bin = SLICE_BINS * k + ((j == 0) ? 1 : 0);
+          end
+          f.peaks.push_back(make_peak(bin, (j + k) % BEAMS, (j % 120) - 60, 1 + (j * 7 + k) % 5000));
+        end
+      end
+      e = send_frame(f);
+      count++;
+      wait_input_drained(10000);
+    end
+    check_status();
+    $display("SATURATION %0d frames in %0d cycles: order %0d, overflow %0d", count, cycle - start,
+             model.total_order, model.total_overflow);
+    if (e.err_order != SLICES * SLICE_ERROR_LIMIT || e.err_overflow != SLICES * (SLICE_ERROR_LIMIT - 3)) begin
+      fail($sformatf("model: saturating frame counts %0d order and %0d overflow errors", e.err_order,
+                     e.err_overflow));
+    end
+
+    // one-beat frames, the shortest a frame can be, timed for the frame counter
+    wait_idle();
+    for (int i = 0; i < 65; i++) begin
+      bit chirp;
+      chirp = i % 2;
+      f = new(chirp);
+      f.rows_before = 1;
+      e = send_frame(f);
+      if (i == 0) begin
+        first = e;
+      end
+    end
+    wait_idle();
+    $display("FIGURE one_beat_frame_cycles %0.2f", real'(e.trailer_cycle - first.trailer_cycle) / 64);
+    check_status();
+  endtask
+
   // hand-worked cases, so a broken model cannot pass unnoticed
   function automatic void model_self_check();
     rdh_model m;
@@ -1893,6 +2001,7 @@ module rdh_top_tb;
       "backpressure": test_backpressure();
       "workload": test_workload();
       "ahb": test_ahb();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
