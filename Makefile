@@ -97,3 +97,6 @@ include tools/flow.mk
 -include tools/scan.mk
 include mk/checks.mk
 include mk/flat.mk
+include mk/signoff.mk
+include mk/handoff.mk
+include tools/handoff.mk
