@@ -125,27 +125,41 @@ The slice outline follows from its area at the 52% utilisation of the
 requirements. Utilisation counts placed standard cells, taps included, and
 macros over the core area.
 
-==============================================  ============  ============
-Item                                            Planned       Measured
-==============================================  ============  ============
-two slab banks, 2 x 33.25 x 46.80 (um2)         3,112         3,112
-two list banks, 2 x 16.72 x 42.00 (um2)         1,404         1,404
-standard cells and taps (um2)                   about 3,600   5,766
-placed cells, taps aside                        24,000        31,599
-core at 52% (um2)                               about 15,600  19,584
-side of the square core and die (um)            125           142.2
-==============================================  ============  ============
+==============================================  ============  ==============  ============
+Item                                            Estimate      Corrected plan  Measured
+==============================================  ============  ==============  ============
+two slab banks, 2 x 33.25 x 46.80 (um2)         3,112         3,112           3,112
+two list banks, 2 x 16.72 x 42.00 (um2)         1,404         1,404           1,404
+standard cells and taps (um2)                   about 3,600   about 5,750     5,746
+placed cells, taps aside                        24,000        about 33,000    33,229
+core at 52% (um2)                               about 15,600  about 19,600    19,583
+side of the square core and die (um)            125           142.2           142.2
+==============================================  ============  ==============  ============
 
-The planned figures assumed 24,000 placed cells of about 0.15 um2. The first
-synthesis gave 35,585 cells at ``MATCH_WINDOW`` = 8 and 28,629 at 4, because
-the halo rows, the row cache, the queue, the range-bin index and the windows
-that this plan asks for hold about 9,000 flops whatever the window size.
-``MATCH_WINDOW`` is therefore 4, the value that comes nearest the planned
-count. The measured column is from run ``second-placement`` after the trial
-tree and repair, at 52.2% utilisation. The outline is set from the scan
-netlist's area, the measured growth to repair (4.4%) and the macros at 52%,
-and is frozen with the RTL once the routed slice confirms it within one
-point.
+The estimate of the requirements assumed 24,000 placed cells of about
+0.15 um2. The first synthesis gave 35,585 cells at ``MATCH_WINDOW`` = 8 and
+28,629 at 4, because the halo rows, the row cache, the queue, the range-bin
+index and the windows that this plan asks for hold about 9,000 flops whatever
+the window size. ``MATCH_WINDOW`` is therefore 4, the value that comes
+nearest the estimate, and the plan is corrected to the layouts without
+changing the function. The measured column is from run
+``slice-signoff-pass``. The outline was set from the scan netlist's area, the
+measured growth to repair (4.4%) and the macros at 52%, and was frozen with
+the RTL once the routed slice confirmed it within one point.
+
+==============================  ==============  ==============  ==========================
+Placed cells                    Estimate        Corrected plan  Ceiling, synthesised cells
+==============================  ==============  ==============  ==========================
+each slice                      24,000          about 33,000    48,000
+top                             15,000          about 30,000    30,000
+whole design                    about 207,000   about 296,000   ---
+==============================  ==============  ==============  ==========================
+
+The top synthesises to about 21,700 cells and places to about 30,000 with
+its scan, clock and repair buffers. The ceilings of the limits count
+synthesised cells at twice the estimate. The frozen outlines stand in the
+limits as goals on die area, at most 20,221 um2 for the slice and
+202,629 um2 for the top, so an outline change needs a reason from a report.
 
 In the slice as placed in the lower row, every port sits on the north edge,
 which faces the spine, with the clock pin at its middle. The slab banks stand

@@ -12,7 +12,7 @@ PAD = 20.0
 STEP = 2.5
 # first bump of each array from the die's south-west corner; seven rows and
 # twelve columns of each rail, 25 um apart diagonally, put a bump of each
-# rail within 22 um of every slice's centre
+# rail within 25 um of every slice's centre
 ORIGIN = {"VDD": (14.0, 5.0), "VSS": (39.0, 30.0)}
 
 
