@@ -206,12 +206,21 @@ nets get a double-width, double-spacing rule. The longest trunk path is about
 
 The limits hold at SS with the 5% derate, so the budgets are derated figures.
 
-=================================  ===========================  ==========  ======
-Budget                             Top                          Slice       Limit
-=================================  ===========================  ==========  ======
-insertion delay, corner to flop    380 ps to the latest slice   180 ps      600 ps
-skew                               10 ps between slice pins     70 ps       80 ps in a slice, 100 ps across
-=================================  ===========================  ==========  ======
+=================================  ===========================  ==========================  ======================
+Budget                             Planned                      Measured                    Limit
+=================================  ===========================  ==========================  ======================
+corner to slice clock pin          380 ps to the latest slice   330 to 333 ps               ---
+slice clock pin to its sinks       180 ps                       128 to 167 ps by the view   ---
+corner to any flop or SRAM         ---                          428 to 528 ps               600 ps
+spread of the slice clock pins     10 ps                        2.9 ps                      ---
+skew in a slice                    70 ps                        48.6 ps                     80 ps
+skew across the hierarchy          ---                          77.4 ps                     100 ps
+=================================  ===========================  ==========================  ======================
+
+The measured column is flat timing of the routed top and slices at SS (run
+``flat-third``). The pin figures are the mean of the early and late
+arrival, and the slice's tree is its timing view's earliest and latest
+path at the 33 ps slew of its pin, which flat timing matches within 1.1 ps.
 
 The slice's port registers hang on one branch of its tree, and the top flops
 that talk to a slice hang on that column's tap. The top's own flops are
@@ -227,9 +236,13 @@ Static IR drop is at most 3% of each rail, 18.9 mV at 0.63 V. The slice takes
 1.0% (6.3 mV) and the top 2.0% (12.6 mV), because their drops add. Bumps sit
 on a 50 um pitch for each rail, the VDD and VSS arrays offset by 25 um in x
 and y, over the whole outline, each feeding the M9 straps under a 20 um pad.
+Each rail has 12 columns and 7 rows, VDD from (14, 5) and VSS from (39, 30),
+so that both rails have the same coverage and a bump of each lies within
+25 um of every slice's centre.
 
 The top's grid is an M9 and M8 mesh, M7 straps that drop onto the slices' M6
-pins, and a standard-cell grid in the spine. The slice's grid is M1 and M2
+pins, and a standard-cell grid in the spine. The M9 and M8 straps are 2 um wide
+every 6 um for each rail, and the M7 straps stand every 5.4 um. The slice's grid is M1 and M2
 rails with M5 and M6 straps, and the M6 straps are its power pins. Each SRAM
 counts 2 mW. Straps over the matcher and suppressor are added only as far as
 the drop map of the workload needs, because they take tracks that those units'
