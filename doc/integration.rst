@@ -348,36 +348,33 @@ derived in the implementation plan, section Clock tree.
 The chip must balance the clocks of the top's neighbours to the insertion
 delay below, measured from the ``clk`` pin with its driving cell to every
 flop and SRAM clock pin of the whole hierarchy, slices included. The figures
-come from flat timing of the hierarchy (run ``flat-second``, on the layouts
-of ``top-signoff-third`` and ``slice-signoff-pass``), in ``func`` at SS
-with the derate applied and common path pessimism removed.
+come from flat timing of the hierarchy (run ``flat-third``, on the layout
+that ``make signoff`` rebuilds), in ``func`` at SS with the derate applied
+and common path pessimism removed.
 
 =====================================  ==========  =====================  ==============
 Figure                                 Limit       SS                     FF
 =====================================  ==========  =====================  ==============
-``clk`` insertion, pin to every sink   600 ps      419 to 525 ps          not measured
+``clk`` insertion, pin to every sink   600 ps      428 to 528 ps          not measured
 skew within each slice                 80 ps       48.6 ps                not measured
-skew across the hierarchy              100 ps      83.8 ps                not measured
-skew of the top's own flops            ---         81.9 ps                not measured
-``hclk`` insertion, pin to every sink  ---         112 to 138 ps          not measured
-``hclk`` skew                          ---         17.2 ps                not measured
+skew across the hierarchy              100 ps      77.4 ps                not measured
+skew of the top's own flops            ---         68.0 ps                not measured
+spread of the slice clock pins         ---         2.9 ps                 not measured
+``hclk`` skew                          ---         20.0 ps                not measured
 =====================================  ==========  =====================  ==============
 
 The insertion and skew limits hold at the slow corner, and
-``make flat-clock`` measures them there alone. No figure of the tree at FF exists. Hold at FF is
-met across the hierarchy in both modes, with +5.4 ps of worst hold slack in
-the same run, and worst setup at SS is +38.8 ps in ``func``.
+``make flat-clock`` measures them there alone. No figure of the tree at FF
+exists. Hold at FF is met across the hierarchy in both modes, with +5.5 ps
+of worst hold slack in the same run, and worst setup at SS is +41.0 ps in
+``func``.
 
-The layout of run ``top-signoff-third`` balanced the slices with a fixed
-50 ps added to the slice tree of the slice's timing view, a figure that flat
-timing had measured (run record Flat timing of the hierarchy, section First
-run). The clock script now balances each column with the tree that the
-slice's timing view gives at the slew of its clock pin, without a fixed
-excess, because the view is written from the routed slice's extracted
-parasitics and its clock arc includes the tree's wires. ``make flat-clock``
-compares each slice's registers in flat timing with the arrival that the
-view predicts. No recorded run has yet measured the tree of a top built
-this way.
+Each column's slices are balanced with the tree that the slice's timing
+view gives at the slew of its clock pin. The view is written from the
+routed slice's extracted parasitics, so its clock arc includes the tree's
+wires and the pin's wire to its root buffer, and its clock pin carries that
+wire's capacitance (9.4 fF). Flat timing puts each slice's registers within
+1.1 ps of the arrival that the view predicts (run ``flat-third``).
 
 Power
 -----
@@ -438,20 +435,16 @@ Level          Limit   VDD                             VSS                      
 =============  ======  ==============================  ==============================  =====================
 ``rdh_slice``  1.0%    0.43% (2.68 mV) at              0.50% (3.15 mV) at              ``slice-signoff-drc``
                        (77.4, 140.7) on M1             (77.0, 71.3) on M1
-``rdh_top``    2.0%    1.50% (9.5 mV) at               1.99% (12.5 mV) at              ``top-signoff-third``
-                       (76.5, 260.0) in ``u_slice4``   (76.5, 75.3) in ``u_slice0``
+``rdh_top``    2.0%    0.93% (5.88 mV) at              1.05% (6.63 mV) at              ``top-slew``
+                       (76.5, 75.7) in ``u_slice0``    (76.5, 260.4) in ``u_slice4``
 =============  ======  ==============================  ==============================  =====================
 
 The slice's layout and drop did not change in run ``slice-signoff-pass``,
-which gave the same worst drop of 0.50%. The two worst drops add to 2.49%
-against 3%, and the top's VSS drop passes its share by 0.01 points.
-
-Run ``top-signoff-third`` was made with an earlier grid and earlier bump
-arrays: M7 straps every 10.8 um, M8 and M9 straps 1.6 um wide every 6.4 um,
-and the first bumps at (25, 25) for VDD and (50, 50) for VSS. Its drop was
-worst at the slices' centres, which sat under VDD bumps and farthest from
-the VSS feed points. The drop of the grid and the bumps described above has
-not been measured yet.
+which gave the same worst drop of 0.50%. The top's analysis takes each
+slice as one node at its supply pins, so the two worst drops add to 1.55%
+against 3%. Before the bump arrays and the M7, M8 and M9 straps took their
+present form, the top's drop was 1.50% on VDD and 1.99% on VSS (run
+``top-signoff-third``).
 
 The drop figures count each SRAM at the power that its Liberty view gives
 (19.3 mW for the four SRAMs of a slice), not at the 2 mW each of the
@@ -460,8 +453,8 @@ its own full-rate window. Both levels' drops are therefore pessimistic. They
 are estimates, because the SRAMs have a typical view only.
 
 Power in the workload window at SS, also an estimate for the same reason:
-33.0 mW for the slice (run ``slice-signoff-pass``) and 270.2 mW for the
-top with its eight slices (run ``top-signoff-third``).
+33.0 mW for the slice (run ``slice-signoff-pass``) and 270.1 mW for the
+top with its eight slices (run ``top-slew``).
 
 Resets
 ------

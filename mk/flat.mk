@@ -37,7 +37,7 @@ endef
 
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 
-.PHONY: flat flat-timing flat-clock flat-bad $(FLAT_SESSIONS:%=flat-timing-%)
+.PHONY: flat flat-timing flat-clock flat-clock-ff flat-bad $(FLAT_SESSIONS:%=flat-timing-%)
 
 flat: flat-timing flat-clock
 flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
@@ -53,6 +53,12 @@ FLAT_SLICE_VIEW ?= $(SLICE)/rdh_slice_SS.lib
 flat-clock:
 	$(call flat_session,view_clock,func,SS,$(FLAT)/view,FLAT_SLICE_AS_VIEW=1 FLAT_SLICE_VIEW=$(FLAT_SLICE_VIEW))
 	$(call flat_session,clock_tree,func,SS,$(FLAT)/clock,FLAT_VIEW_PREDICTION=$(FLAT)/view/view_prediction.txt)
+
+# the same figures at the fast corner, for the chip's balancing; the limits
+# are judged at the slow corner above
+flat-clock-ff:
+	$(call flat_session,view_clock,func,FF,$(FLAT)/view-FF,FLAT_SLICE_AS_VIEW=1 FLAT_SLICE_VIEW=$(SLICE)/rdh_slice_FF.lib)
+	$(call flat_session,clock_tree,func,FF,$(FLAT)/clock-FF,FLAT_VIEW_PREDICTION=$(FLAT)/view-FF/view_prediction.txt)
 
 CASES := tests/cases
 flat-bad:

@@ -179,3 +179,63 @@ in the file named in the last column.
      - ---
      - ---
      - flat_timing.rst
+   * - flat-view-old, flat-view-new
+     - both
+     - slice view against flat timing, third top
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - top_closure.rst
+   * - ir-arrays-a, -b, -c
+     - top
+     - static drop of three bump arrangements, third top
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - top_closure.rst
+   * - top-grid, top-grid-drc
+     - top
+     - routed, layout, timing and DRC groups
+     - +31.7 (extracted)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - ---
+     - top_closure.rst
+   * - top-slew
+     - top
+     - routed, layout and timing groups
+     - +47.3 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - ---
+     - ---
+     - top_closure.rst
+   * - flat-third
+     - both
+     - flat timing, top-slew layout
+     - +41.0 (SS)
+     - 0
+     - +5.5 (FF)
+     - ---
+     - ---
+     - ---
+     - top_closure.rst
+   * - mut_top, mut_slice
+     - both
+     - mutants with the saturation run
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - top_mutants.rst
