@@ -1,6 +1,7 @@
 name,figure,value
 rdh_slice,bench_detection_rate_pct,100
 rdh_slice,bench_latency_cycles,21
+rdh_slice,bench_one_beat_frame_cycles,11.5
 rdh_slice,bench_peak_rate_pct,100
 rdh_slice,bench_slice_peak_rate_pct,100
 rdh_slice,bench_slice_virus_end_ns,9756
@@ -21,22 +22,23 @@ rdh_slice,timed_endpoints,37216
 rdh_slice,wire_length_um,256942
 rdh_top,bench_detection_rate_pct,100
 rdh_top,bench_latency_cycles,21
+rdh_top,bench_one_beat_frame_cycles,11.5
 rdh_top,bench_peak_rate_pct,100
 rdh_top,bench_slice_peak_rate_pct,100
 rdh_top,bench_slice_virus_end_ns,9756
 rdh_top,bench_slice_virus_start_ns,9533
 rdh_top,bench_top_virus_end_ns,7476
 rdh_top,bench_top_virus_start_ns,2607
-rdh_top,cell_area_um2,5800.2
+rdh_top,cell_area_um2,5768.07
 rdh_top,core_area_um2,24194.2
 rdh_top,die_area_um2,202629
 rdh_top,excepted_endpoints,836
 rdh_top,exceptions,9
-rdh_top,hold_slack_ns,0.005447
+rdh_top,hold_slack_ns,0.005518
 rdh_top,max_delays_ns,1
 rdh_top,period_ns,1
-rdh_top,power_mw,270.225
-rdh_top,setup_slack_ns,0.050086
-rdh_top,synth_cells,21733
+rdh_top,power_mw,270.115
+rdh_top,setup_slack_ns,0.047287
+rdh_top,synth_cells,21896
 rdh_top,timed_endpoints,43138
-rdh_top,wire_length_um,506311
+rdh_top,wire_length_um,494750
