@@ -6,15 +6,10 @@ in ASAP7 at a 1.0 GHz core clock. It is handed to chip integration as two
 hardened levels: the slice ``rdh_slice``, of which the top holds eight
 copies, and the top ``rdh_top``, which the chip places as one block. The
 chip connects to the top alone. The slice's views are handed over as well,
-because the top's views hold each slice as a block. The slice is signed off
-(run ``slice-signoff-pass``). The top's last full sign-off (run
-``top-signoff-third``) passed every check but the mutant score, so the top
-is not signed off. The open items are listed in section Deviations and open
+because the top's views hold each slice as a block. Both levels are signed
+off (SIGNOFF PASS in run ``closure-signoff``, one ``make signoff`` of a
+clean checkout). The open items are listed in section Deviations and open
 items below.
-
-All places are in micrometres from the lower left corner of the level's
-die. Timing figures are at SS, 0.63 V, 100 C with a 5% derate unless a
-corner is named.
 
 Outline and floorplan
 ---------------------
@@ -543,20 +538,16 @@ the ports in its section Clocks and ports of rdh_top. Every access is a
 Deviations and open items
 -------------------------
 
-The top is not signed off. The project overview (posadas-rdh, section
-Status) keeps the current list, and each deviation from the requirements is
-stated in the specification. The items that concern integration:
+Both levels are signed off in run ``closure-signoff``. The project
+overview (posadas-rdh, section Status) keeps the current list of open
+items, and each deviation from the requirements is stated in the
+specification. The items that concern integration:
 
-* The top's last full sign-off (run ``top-signoff-third``) ended SIGNOFF
-  OPEN. Every check passed but the mutant score, which stands at 25 of 30
-  against a bar of 26.
-* The top's static drop passed its 2.0% share by 0.01 points on VSS, with
-  the grid and bumps of that run. The current grid and bump arrays have not
-  been through a drop analysis.
-* Insertion delay and skew are measured at SS only (run ``flat-second``),
-  and on the layout of run ``top-signoff-third``. The top as now built, with
-  the current grid and with its slices balanced from the slice's timing
-  view alone, has not been through a recorded sign-off or flat timing run.
+* The top's mutant score is 26 of 30 against a bar of 26, with one mutant
+  counted as equivalent by the check's own proof, which has timed out in an
+  earlier run.
+* Insertion delay and skew are judged at SS; ``make flat-clock-ff`` gives
+  the fast corner's figures.
 * The scan shift simulation checks connectivity and polarity only, with
   ``clk`` and ``hclk`` on one waveform.
 * The drop and power figures count each slice at its own full-rate power
@@ -567,8 +558,8 @@ stated in the specification. The items that concern integration:
 * Both levels are larger than planned. The slice is 142.2 um square and the
   die 603.6 x 335.7 um, against 125 um and 535 x 300 um in the plan.
   ``MATCH_WINDOW`` is 4, the value nearest the planned cell count, and the
-  whole design holds 295,921 placed cells (runs ``slice-signoff-pass`` and
-  ``top-signoff-third``) against the estimate of 207,000.
+  whole design holds 295,345 placed cells (run ``closure-signoff``) against
+  the estimate of 207,000.
 * A peak whose neighbourhood brings k records that the candidate store does
   not hold takes k cycles in its slice. The requirements' rate of one peak
   a cycle holds when k is at most one, as in ordinary traffic.

@@ -239,3 +239,23 @@ in the file named in the last column.
      - ---
      - ---
      - top_mutants.rst
+   * - closure-signoff
+     - slice
+     - make signoff, full sign-off
+     - +52.3 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 33,229
+     - closure_signoff.rst
+   * - closure-signoff
+     - top
+     - make signoff, full sign-off
+     - +47.3 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 29,513
+     - closure_signoff.rst
