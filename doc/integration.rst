@@ -343,33 +343,33 @@ derived in the implementation plan, section Clock tree.
 The chip must balance the clocks of the top's neighbours to the insertion
 delay below, measured from the ``clk`` pin with its driving cell to every
 flop and SRAM clock pin of the whole hierarchy, slices included. The figures
-come from flat timing of the hierarchy (run ``flat-third``, on the layout
-that ``make signoff`` rebuilds), in ``func`` at SS with the derate applied
-and common path pessimism removed.
+come from flat timing of the hierarchy in ``func``, with the derate applied
+and common path pessimism removed, on the layouts of run
+``closure-signoff``: at SS by that run's ``make flat``, and at FF by
+``make flat-clock-ff`` (run ``flat-clock-ff-closure``).
 
-=====================================  ==========  =====================  ==============
+=====================================  ==========  =====================  =====================
 Figure                                 Limit       SS                     FF
-=====================================  ==========  =====================  ==============
-``clk`` insertion, pin to every sink   600 ps      428 to 528 ps          not measured
-skew within each slice                 80 ps       48.6 ps                not measured
-skew across the hierarchy              100 ps      77.4 ps                not measured
-skew of the top's own flops            ---         68.0 ps                not measured
-spread of the slice clock pins         ---         2.9 ps                 not measured
-``hclk`` skew                          ---         20.0 ps                not measured
-=====================================  ==========  =====================  ==============
+=====================================  ==========  =====================  =====================
+``clk`` insertion, pin to every sink   600 ps      428 to 528 ps          291 to 370 ps
+skew within each slice                 80 ps       48.6 ps                35.4 ps
+skew across the hierarchy              100 ps      77.4 ps                62.9 ps
+skew of the top's own flops            ---         68.0 ps                54.9 ps
+spread of the slice clock pins         ---         2.9 ps                 3.3 ps
+``hclk`` insertion, pin to every sink  ---         127 to 153 ps          78 to 97 ps
+``hclk`` skew                          ---         20.0 ps                15.9 ps
+=====================================  ==========  =====================  =====================
 
-The insertion and skew limits hold at the slow corner, and
-``make flat-clock`` measures them there alone. No figure of the tree at FF
-exists. Hold at FF is met across the hierarchy in both modes, with +5.5 ps
-of worst hold slack in the same run, and worst setup at SS is +41.0 ps in
-``func``.
+The insertion and skew limits are judged at the slow corner. Hold at FF is
+met across the hierarchy in both modes, with +5.5 ps of worst hold slack,
+and worst setup at SS is +41.0 ps in ``func``.
 
 Each column's slices are balanced with the tree that the slice's timing
 view gives at the slew of its clock pin. The view is written from the
 routed slice's extracted parasitics, so its clock arc includes the tree's
 wires and the pin's wire to its root buffer, and its clock pin carries that
 wire's capacitance (9.4 fF). Flat timing puts each slice's registers within
-1.1 ps of the arrival that the view predicts (run ``flat-third``).
+1.1 ps of the arrival that the view predicts at SS and within 0.9 ps at FF.
 
 Power
 -----
@@ -428,9 +428,9 @@ levels.
 =============  ======  ==============================  ==============================  =====================
 Level          Limit   VDD                             VSS                             Run
 =============  ======  ==============================  ==============================  =====================
-``rdh_slice``  1.0%    0.43% (2.68 mV) at              0.50% (3.15 mV) at              ``slice-signoff-drc``
+``rdh_slice``  1.0%    0.43% (2.68 mV) at              0.50% (3.15 mV) at              ``closure-signoff``
                        (77.4, 140.7) on M1             (77.0, 71.3) on M1
-``rdh_top``    2.0%    0.93% (5.88 mV) at              1.05% (6.63 mV) at              ``top-slew``
+``rdh_top``    2.0%    0.93% (5.88 mV) at              1.05% (6.63 mV) at              ``closure-signoff``
                        (76.5, 75.7) in ``u_slice0``    (76.5, 260.4) in ``u_slice4``
 =============  ======  ==============================  ==============================  =====================
 
@@ -449,7 +449,7 @@ are estimates, because the SRAMs have a typical view only.
 
 Power in the workload window at SS, also an estimate for the same reason:
 33.0 mW for the slice (run ``slice-signoff-pass``) and 270.1 mW for the
-top with its eight slices (run ``top-slew``).
+top with its eight slices (run ``closure-signoff``).
 
 Resets
 ------
@@ -546,8 +546,6 @@ specification. The items that concern integration:
 * The top's mutant score is 26 of 30 against a bar of 26, with one mutant
   counted as equivalent by the check's own proof, which has timed out in an
   earlier run.
-* Insertion delay and skew are judged at SS; ``make flat-clock-ff`` gives
-  the fast corner's figures.
 * The scan shift simulation checks connectivity and polarity only, with
   ``clk`` and ``hclk`` on one waveform.
 * The drop and power figures count each slice at its own full-rate power

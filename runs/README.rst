@@ -259,3 +259,13 @@ in the file named in the last column.
      - 0
      - 29,513
      - closure_signoff.rst
+   * - handoff-closure, flat-clock-ff-closure
+     - both
+     - hand-off views and read-back; flat clock at FF
+     - +46.8 (read back)
+     - ---
+     - +5.5 (FF)
+     - ---
+     - ---
+     - ---
+     - handoff_closure.rst
