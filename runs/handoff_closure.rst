@@ -82,3 +82,12 @@ The read-back frees ``scan_en`` in shift and sets a false path from it, as
 flat timing does, because the analyzer passes no edge through a clock gate
 whose test enable is held at 1. The top's timing view leaves out exceptions
 with ``-through`` or ``-to`` and has no arc on its 18 constant outputs.
+
+Clock at the fast corner
+------------------------
+
+Run ``flat-clock-ff-closure`` is ``make flat-clock-ff`` on the same views,
+which gives the integration notes their FF column: ``clk`` insertion 291 to
+370 ps, 35.4 ps of skew in a slice, 62.9 ps across the hierarchy, 3.3 ps of
+spread at the slice pins, and each slice's registers within 0.9 ps of the
+FF view's prediction. The limits are judged at SS.
