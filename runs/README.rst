@@ -269,3 +269,13 @@ in the file named in the last column.
      - ---
      - ---
      - handoff_closure.rst
+   * - release-slice, release-top
+     - both
+     - signoff --release on a clean checkout of 5505781
+     - +52.3 / +47.3 (extracted)
+     - 0
+     - +7.3 / +5.5 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513
+     - release.rst
