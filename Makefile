@@ -95,6 +95,7 @@ clean-top:
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
+include tools/equivalence_top.mk
 include mk/checks.mk
 include mk/flat.mk
 include mk/signoff.mk
