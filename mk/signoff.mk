@@ -37,6 +37,7 @@ signoff:
 	$(call signoff_step,ir-slice,$(SIGNOFF_MAKE) check-ir-slice)
 	$(call signoff_step,ir-top,$(SIGNOFF_MAKE) check-ir-top)
 	$(call signoff_step,access,$(SIGNOFF_MAKE) check-access BENCH_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,equivalence-top,$(SIGNOFF_MAKE) equivalence-top)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
@@ -72,6 +73,7 @@ signoff-summary-bad:
 	@tail -n 1 $(SUMMARY_BAD)/good.log
 	$(call summary_reject,open_verdict,figures)
 	$(call summary_reject,failed_step,figures)
+	$(call summary_reject,equivalence,figures)
 	$(call summary_reject,stale_report,read)
 	$(call summary_reject,unparsed_flat,read)
 	$(call summary_reject,missing_report,read,missing)

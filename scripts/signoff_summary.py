@@ -8,7 +8,7 @@ import re
 import sys
 
 STEPS = ("slice-layout", "top-layout", "signoff-slice", "signoff-top", "flat", "four-state", "scan-shift",
-         "layout-slice", "layout-top", "ir-slice", "ir-top", "access")
+         "layout-slice", "layout-top", "ir-slice", "ir-top", "access", "equivalence-top")
 FLAT_SESSIONS = ("func_ss", "func_ff", "shift_ss", "shift_ff")
 SCAN_CHAINS = {"slice": 4, "top": 35}
 
@@ -116,6 +116,14 @@ def four_state(step, log, _):
     return ok, "no control output unknown after reset" if ok else "a control output is unknown after reset"
 
 
+def equivalence(step, log, _):
+    verdicts = re.findall(r"^EQUIVALENCE (PASS|FAIL)$", log, re.M)
+    if len(verdicts) != 1:
+        raise ReadError(f"{len(verdicts)} equivalence verdicts, not 1")
+    ok = verdicts[0] == "PASS"
+    return ok, "synthesized top equal to the RTL at every output and slice pin" if ok else "not proved equal"
+
+
 def scan_shift(step, log, _):
     runs = re.split(r"^SCAN (?:PASS|FAIL)$", log, flags=re.M)
     verdicts = re.findall(r"^SCAN (PASS|FAIL)$", log, re.M)
@@ -180,6 +188,7 @@ def main():
         "flat": (flat, None), "four-state": (four_state, None), "scan-shift": (scan_shift, None),
         "layout-slice": (layout_check, None), "layout-top": (layout_check, None),
         "ir-slice": (ir_check, None), "ir-top": (ir_check, None), "access": (access, None),
+        "equivalence-top": (equivalence, None),
     }
     lines = []
     failed = []
