@@ -136,7 +136,7 @@ module rdh_top_tb;
   bit hclk_reset_acted = 0;
   int latency_worst = -1;
 
-  // inputs change this long after the rising edge, because a flop on a gated clock could
+  // bus inputs change this long after the rising edge, because a flop on a gated clock could
   // otherwise take a value driven at that same edge in the simulator
   localparam real DRIVE_DELAY = 0.1;
 
@@ -144,14 +144,36 @@ module rdh_top_tb;
   localparam int RESET_SETTLE = 6;
   int trailers_seen = 0;
 
+  localparam int ERROR_LIMIT = 10;
+
   // every check reports here and not through $error, which one simulator stops at and another
   // runs past, so that the verdict at the end counts it
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    if (errors <= ERROR_LIMIT) begin
       $display("%0t ERROR cycle %0d: %s", $time, cycle, message);
     end
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
   endfunction
+
+  // stream inputs change at the falling edge, for the same reason, and without the extra time
+  // step of a delay after every rising edge, which costs a third of the run time
+  logic [127:0] drive_tdata = '0;
+  logic [1:0] drive_tuser = '0;
+  logic drive_tlast = 1'b0;
+  logic drive_tvalid = 1'b0;
+  logic drive_tready = 1'b0;
+
+  always @(negedge clk) begin
+    s_axis_tvalid <= drive_tvalid;
+    s_axis_tdata <= drive_tdata;
+    s_axis_tuser <= drive_tuser;
+    s_axis_tlast <= drive_tlast;
+    m_axis_tready <= drive_tready;
+  end
 
   // stream input driver
   beat_t current;
@@ -171,15 +193,15 @@ module rdh_top_tb;
         current = in_q.pop_front();
         presenting = 1;
       end
-      s_axis_tvalid <= #(DRIVE_DELAY) 1'b1;
+      drive_tvalid = 1'b1;
       if (presenting) begin
-        s_axis_tdata <= #(DRIVE_DELAY) current.data;
-        s_axis_tuser <= #(DRIVE_DELAY) current.user;
-        s_axis_tlast <= #(DRIVE_DELAY) current.last;
+        drive_tdata = current.data;
+        drive_tuser = current.user;
+        drive_tlast = current.last;
       end else begin
-        s_axis_tdata <= #(DRIVE_DELAY) {$urandom, $urandom, $urandom, $urandom};
-        s_axis_tuser <= #(DRIVE_DELAY) 2'($urandom);
-        s_axis_tlast <= #(DRIVE_DELAY) 1'($urandom);
+        drive_tdata = {$urandom, $urandom, $urandom, $urandom};
+        drive_tuser = 2'($urandom);
+        drive_tlast = 1'($urandom);
       end
     end else begin
       if (taken) begin
@@ -200,10 +222,10 @@ module rdh_top_tb;
           by_id[current.id].first_peak_offered = cycle;
         end
       end
-      s_axis_tvalid <= #(DRIVE_DELAY) presenting;
-      s_axis_tdata <= #(DRIVE_DELAY) current.data;
-      s_axis_tuser <= #(DRIVE_DELAY) current.user;
-      s_axis_tlast <= #(DRIVE_DELAY) current.last;
+      drive_tvalid = presenting;
+      drive_tdata = current.data;
+      drive_tuser = current.user;
+      drive_tlast = current.last;
     end
   end
 
@@ -235,7 +257,7 @@ module rdh_top_tb;
     if (core_reset_window && cycle - reset_fall_cycle >= RESET_SETTLE && m_axis_tvalid) begin
       fail($sformatf("m_axis_tvalid high %0d cycles after rst_n fell", cycle - reset_fall_cycle + 1));
     end
-    m_axis_tready <= #(DRIVE_DELAY) !hold_ready_low && int'($urandom_range(99, 0)) >= ready_low_pct &&
+    drive_tready = !hold_ready_low && int'($urandom_range(99, 0)) >= ready_low_pct &&
                      !(stretch_period > 0 && cycle % stretch_period < stretch_low);
   end
 
@@ -378,6 +400,30 @@ module rdh_top_tb;
                exp_q.size(), in_q.size());
       $error("watchdog");
       $finish;
+    end
+  end
+
+  // a design that stops taking and sending beats while frames are open fails at once, and
+  // not by the run's time limit
+  localparam int STALL_LIMIT = 2000;
+  int idle_cycles = 0;
+  int idle_worst = 0;
+
+  always @(posedge clk) begin
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || core_reset_window || !rst_n ||
+        hold_ready_low || (in_q.size() == 0 && !presenting && exp_q.size() == 0)) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (idle_cycles > idle_worst) begin
+        idle_worst = idle_cycles;
+      end
+      if (idle_cycles >= STALL_LIMIT) begin
+        $display("BENCH FAIL %s: stall, no beat taken or sent for %0d cycles, %0d frames open, %0d beats queued",
+                 test_name, idle_cycles, exp_q.size(), in_q.size());
+        $error("stall");
+        $finish;
+      end
     end
   end
 
@@ -1989,6 +2035,22 @@ module rdh_top_tb;
     end
     void'($urandom(seed));
     start_resets();
+    // twice each run's length
+    case (test_name)
+      "frames": watchdog_cycles = 40000;
+      "dense": watchdog_cycles = 48000;
+      "latency": watchdog_cycles = 6000;
+      "edges": watchdog_cycles = 62000;
+      "commit": watchdog_cycles = 37000;
+      "core_reset": watchdog_cycles = 26000;
+      "fabric_reset": watchdog_cycles = 24000;
+      "errors": watchdog_cycles = 150000;
+      "backpressure": watchdog_cycles = 47000;
+      "workload": watchdog_cycles = 20000;
+      "ahb": watchdog_cycles = 15000;
+      "saturation": watchdog_cycles = 146000;
+      default: watchdog_cycles = 200000;
+    endcase
     case (test_name)
       "frames": test_frames();
       "dense": test_dense();
@@ -2014,6 +2076,7 @@ module rdh_top_tb;
     wait_cycles(64);
     @(negedge clk);
     $display("%s: %0d frames checked in %0d cycles", test_name, trailers_seen, cycle);
+    $display("FIGURE idle_worst_cycles %0d", idle_worst);
     if (errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("bench failed");
