@@ -59,9 +59,11 @@ step "floorplan check rejects bad inputs" make check-floorplan-bad
 step "slice early sign-off" signoff_step build/ci/slice_early.log signoff/rdh_slice.toml --early build/rdh_slice/3_place.def --out build/ci/slice_early
 step "bench rejects a beat changed under a low tready" make bench-hold-bad
 step "bench rejects error counters that wrap" make bench-saturation-bad
+step "bench names a stalled input" make bench-stall-bad
 step "layout, drop and access checks reject bad inputs" make check-layout-bad check-ir-bad check-access-bad
 step "sign-off summary and hand-off scripts reject bad inputs" make signoff-summary-bad handoff-bad
 step "top synthesis" make top-synth
+step "top equivalence, and a changed netlist rejected" make equivalence-top equivalence-top-bad
 step "top early sign-off" signoff_step build/ci/top_early.log signoff/rdh_top.toml --early build/rdh_top/1_synth.v --out build/ci/top_early
 
 wait $slice_job

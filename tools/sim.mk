@@ -9,7 +9,7 @@ BENCH_RTL_ALL := $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 BENCH_RTL := $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_BIN := $(BENCH_DIR)/obj/rdh_top_tb
 
-.PHONY: bench bench-build bench-four-state bench-hold-bad bench-saturation-bad $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state bench-hold-bad bench-saturation-bad bench-stall-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BIN)
 
@@ -91,3 +91,17 @@ bench-saturation-bad:
 	@! grep -q '^BENCH PASS' $(BENCH_SATURATION_BAD)/logs/saturation.log
 	@grep -m 2 'register 040 reads\|register 044 reads' $(BENCH_SATURATION_BAD)/logs/saturation.log
 	@echo "bench-saturation-bad: the wrapping error counters were rejected"
+
+# the latency run on an ingress that never takes a frame start; the stall check must end
+# the run with its own message long before the run's time limit
+BENCH_STALL_BAD := $(BENCH_DIR)/stall_bad
+
+bench-stall-bad:
+	@mkdir -p $(BENCH_STALL_BAD)
+	patch -s -o - rtl/rdh_ingress.sv tests/cases/bench_stall_bad/rdh_ingress.patch > $(BENCH_STALL_BAD)/rdh_ingress.sv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-latency BENCH_DIR=$(BENCH_STALL_BAD) \
+	  BENCH_RTL="$(filter-out rtl/rdh_ingress.sv,$(BENCH_RTL)) $(BENCH_STALL_BAD)/rdh_ingress.sv" \
+	  > $(BENCH_STALL_BAD)/make.log 2>&1
+	@grep -m 1 '^BENCH FAIL latency: stall' $(BENCH_STALL_BAD)/logs/latency.log
+	@! grep -q '^BENCH PASS' $(BENCH_STALL_BAD)/logs/latency.log
+	@echo "bench-stall-bad: the stalled input was named by the stall check"
