@@ -365,6 +365,47 @@ package rdh_tb_stimulus_pkg;
     return f;
   endfunction
 
+  // one record a bin over slices 1 and 2, from each slice's first bin to bin offset last
+  function automatic frame_c pair_record_frame(bit chirp, int shift, config_t c, int last);
+    frame_c f;
+    peak_t peaks[$];
+    f = random_frame(chirp);
+    for (int k = 1; k <= 2; k++) begin
+      for (int r = SLICE_BINS * k; r <= SLICE_BINS * k + last; r++) begin
+        peaks.push_back(track_peak(r, r + shift, c, chirp, 1000 + r % SLICE_BINS));
+      end
+    end
+    arrange(f, peaks, 1);
+    return f;
+  endfunction
+
+  // probes over slices 1 and 2 in groups of three, six bins apart, with one record a bin and
+  // a range gate of 2. The first probe of a group is read afresh and finds its record at the
+  // top of its neighbourhood. The second hits the store, either four bins up, so that the store
+  // drops its lowest position, or two bins up, so that it keeps it. The third then needs the
+  // position just below the store and finds its record at the bottom of its neighbourhood.
+  function automatic frame_c step_back_probe_frame(bit chirp, int shift, config_t c);
+    frame_c f;
+    int offsets[3];
+    int targets[3];
+    f = random_frame(chirp);
+    for (int b = 2; b + 4 < SLICE_BINS - c.gr; b += 6) begin
+      if (b % 12 == 2) begin
+        offsets = '{b, b + 4, b};
+      end else begin
+        offsets = '{b, b + 2, b - 1};
+      end
+      targets = '{offsets[0] + c.gr, offsets[1] + c.gr, offsets[2] - c.gr};
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 1; k <= 2; k++) begin
+          f.peaks.push_back(track_peak(SLICE_BINS * k + offsets[i], SLICE_BINS * k + targets[i] + shift, c, chirp,
+                                       1300 + offsets[i]));
+        end
+      end
+    end
+    return f;
+  endfunction
+
   // a probe at every bin of every slice in random order, each on the track of a record up to
   // the range gate away, so that the candidate store jumps back and forth. At each slice edge
   // one probe takes the track of a neighbour record one bin beyond the gate, and stays unresolved.

@@ -938,6 +938,7 @@ module rdh_top_tb;
     dense_burst(group_frame(1, 320, 0));
     dense_burst(group_frame(0, 320, 1));
     dense_lists();
+    rebuilt_lists();
 
     // probes out of order over every slice, so the candidate store jumps back, in both banks.
     // Long output stalls hold the slices with a probe at the matcher head.
@@ -1005,6 +1006,25 @@ module rdh_top_tb;
       chain.push_back(e);
     end
     expect_resolved_count(chain, '{67, 64, 63, 63, 14, 0, 192, 192});
+  endtask
+
+  // slices 1 and 2: a list that ends at bin offset 27, then a list at every bin in the same bank,
+  // so that the index of the second must not keep entries of the first. The probes step back
+  // below the candidate store's lower bound after each hit, and are timed against the slice rate.
+  task automatic rebuilt_lists();
+    config_t c;
+    expect_c e;
+    wait_idle();
+    c = core_set;
+    c.ga = 0;
+    c.gr = 2;
+    commit_config(c);
+    void'(send_frame(pair_record_frame(1, 700, core_set, 27)));
+    void'(send_frame(pair_record_frame(1, 700, core_set, SLICE_BINS - 1)));
+    timed_frame(step_back_probe_frame(0, 700, core_set), e);
+    if (e.resolved_count != e.peak_count) begin
+      fail($sformatf("model: frame %0d resolves %0d of its %0d probes", e.number, e.resolved_count, e.peak_count));
+    end
   endtask
 
   // alone in the top, so that a neighbourhood read afresh or a store that loses its place shows
