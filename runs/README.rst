@@ -279,3 +279,23 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513
      - release.rst
+   * - bench-profile, mut_top0
+     - top
+     - bench profile; mutants of release 1.0's bench
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - top_mutants.rst
+   * - signoff-101
+     - both
+     - make signoff on a clean checkout of 2cdbe1a
+     - +52.3 / +47.3 (extracted)
+     - 0
+     - +7.3 / +5.5 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513
+     - signoff_101.rst

@@ -1,5 +1,6 @@
 name,figure,value
 rdh_slice,bench_detection_rate_pct,100
+rdh_slice,bench_idle_worst_cycles,2
 rdh_slice,bench_latency_cycles,21
 rdh_slice,bench_one_beat_frame_cycles,11.5
 rdh_slice,bench_peak_rate_pct,100
@@ -21,6 +22,7 @@ rdh_slice,synth_cells,28629
 rdh_slice,timed_endpoints,37216
 rdh_slice,wire_length_um,256942
 rdh_top,bench_detection_rate_pct,100
+rdh_top,bench_idle_worst_cycles,2
 rdh_top,bench_latency_cycles,21
 rdh_top,bench_one_beat_frame_cycles,11.5
 rdh_top,bench_peak_rate_pct,100

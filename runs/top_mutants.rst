@@ -3,17 +3,19 @@ Mutants of the top
 
 The top's mutant draw covers all modules of ``rdh_top``, the eight slices
 included, and is judged on the eleven runs of the testbench plus the
-``saturation`` run. Run ``mut_top`` is ``signoff run signoff/rdh_top.toml
---only mutants -j 3`` on the RTL with saturating error counters, and run
-``mut_slice`` is the same check of ``signoff/rdh_slice.toml``.
+``saturation`` run. Run ``mut_top0`` is ``signoff run signoff/rdh_top.toml
+--only mutants -j 4`` on the bench of release 1.0 (commit ``ceb31bb``), and
+run ``signoff-101`` is the ``make signoff`` of release 1.0.1, whose bench
+has the stall check and the step-back probes.
 
-=====================================  ==========  ======================  ======================
-Figure                                 Limit       ``top-signoff-third``   ``mut_top``
-=====================================  ==========  ======================  ======================
-mutants, all                           85%         83% (25 of 30)          86.7% (26 of 30)
-mutants, control                       70%         75% (15 of 20)          75% (15 of 20)
-proved equivalent, all draw            ---         2                       3
-=====================================  ==========  ======================  ======================
+=====================================  ==========  ======================  ==============  ===============
+Figure                                 Limit       ``top-signoff-third``   ``mut_top0``    ``signoff-101``
+=====================================  ==========  ======================  ==============  ===============
+mutants, all                           85%         83% (25 of 30)          86.7% (26)      86.7% (26)
+mutants, control                       70%         75% (15 of 20)          75% (15)        85% (17)
+proved equivalent, all / control       ---         2 / ---                 3 / 1           3 / 1
+hung, all and control                  ---         ---                     7               0
+=====================================  ==========  ======================  ==============  ===============
 
 The slice stays at 30 of 30 and 20 of 20 in run ``mut_slice``. Run
 ``cov_top`` (``--only bench,coverage``) passes all twelve runs, with 99.8%
@@ -22,13 +24,15 @@ of lines (1,125 of 1,127) and 99.8% of branches (470 of 471). Run
 99.6% of branches (239 of 240). At both levels what is not reached is
 the same ``elsif`` of ``rdh_residue_matcher`` (lines 112 and 113).
 
-The draw is the same in both runs. The gain comes from mutant 9 (bit 121
-of the zero row in slice 6's fetch multiplexer), which the check's own
-proof left undecided in ``top-signoff-third`` and proved equivalent in
-``mut_top``, so it was replaced by a mutant that the bench catches. No
-survivor of the earlier run is caught by a new test. Because the margin is
-one mutant, a run in which that proof times out again falls back to 25 of
-30.
+The draw is the same in all three runs. The all draw gained mutant 9 (bit
+121 of the zero row in slice 6's fetch multiplexer) before release 1.0,
+when the check's own proof, undecided in ``top-signoff-third``, proved it
+equivalent, so it was replaced by a mutant that the bench catches. That
+proof decided again in ``mut_top0``, in the CI run of 1.0.1 and in
+``signoff-101``, but the all draw still has no margin: a run in which it
+times out falls back to 25 of 30, and none of the four survivors of that
+draw is caught by a test. The control draw gained mutants 92 and 105 in
+``signoff-101`` and now has a margin of three.
 
 Error counter stimulus
 ----------------------
@@ -55,18 +59,33 @@ and 0x434 after the 33 frames, and the ``errors`` run read ERR_FORMAT 0.
 Survivors
 ---------
 
+Run ``mut_top0`` is ``signoff run signoff/rdh_top.toml --only mutants -j 4``
+on commit ``ceb31bb`` (release 1.0). It drew the same 30 mutants and scored
+26 of 30 (3 proved equivalent) and 15 of 20 in control logic (1 proved
+equivalent, mutant 107 set aside). Each survivor of both draws:
+
 ========  =====================================================  ====================================
 Mutant    Change                                                 Outcome
 ========  =====================================================  ====================================
 17        ``rdh_ingress``: every row beat also goes to slice 6   no legal input shows it (below)
 21        ``rdh_spine_stage``: entry_valid_east[0] set in reset  no legal input shows it (below)
-24        ``rdh_status_cdc``: bit 15 of FRAMES held at 0          shown only after 32,768 frames
+24        ``rdh_status_cdc``: bit 15 of FRAMES held at 0          shown only after 32,768 frames (below)
 25        slice 1 matcher, h = +2, lane 3: bit 1 of the          no legal input shows it (below)
           difference cleared in the lower-bound compare
+92        slice 1 candidate list, bank 1: own index entry 28     caught by the timed step-back probes
+          written only at the frame end                          of the ``dense`` run (below)
+93        slice 0 ingress: ``after_start`` inverted              one cycle more latency, within the
+                                                                 specification's bound (below)
+99        slice 2 suppressor: a frame end one stage ahead        no legal input shows it (below)
+          taken as a detection
+105       slice 2 matcher: candidate store's lower bound after   caught by the new step-back probes
+          a hit takes the wrong arm                              of the ``dense`` run (below)
+108       slice 0 ingress: queue bypass only right after a       as 93 (below)
+          frame start
 ========  =====================================================  ====================================
 
-None of these four is proved equivalent by the check, so each stays a
-survivor.
+None of 17, 21, 24, 25, 93, 99 and 108 is proved equivalent by the check,
+so each stays a survivor.
 
 Mutant 17. Slice 6 then receives the row beats of every bin. Its ingress
 writes a row only for its own bins and its two halo bins, and it queues no
@@ -90,13 +109,11 @@ Mutant 24. FRAMES counts trailers. The shortest legal frame is one row beat
 with ``s_axis_tlast``, which counts one format error. The ``saturation``
 run measures such frames at 11.50 cycles each (figure
 ``one_beat_frame_cycles``), because frame N waits for the trailer of frame
-N - 2. Reaching 32,768 frames takes 32,768 x 11.5 = 376,832 cycles. The
-testbench runs at about 8,700 cycles per second in the sign-off build
-(``saturation``: 72,838 cycles in 8.4 s), so the run would take about 43 s,
-against 20 s a run and 40 s for all runs together. Even at the three cycles
-a frame that the input port allows (one beat and two cycles with
-``s_axis_tready`` low), 98,304 cycles take about 11 s, on top of the 34.9 s
-that the runs already take.
+N - 2. Reaching 32,768 frames takes 32,768 x 11.5 = 376,832 cycles, more
+than all twelve runs together (310,457 cycles). At the bench's speed in
+run ``signoff-101`` (4,976 cycles a second in ``errors``) that is about 76 s for one run,
+against the budget of 20 s a run and 40 s for the whole bench, so no such
+run is added.
 
 Mutant 25. The mutant moves the lower-bound compare only for the
 differences -floor(S/2) + 1, and also -floor(S/2) when S is odd (S is the
@@ -111,30 +128,135 @@ jS' to be 1 modulo S for j = 1 to 4, and for odd S it needs jS' to be 1 or
 2 modulo S, and neither holds for S of 128 or more. An exhaustive search
 over S from 128 to 699 and every legal S' found no such case.
 
+Mutant 92. Index entry 28 of list bank 1 in slice 1 is then written only
+at the frame end, and only when the frame's last own record lies at bin
+offset 28 or below, so after a frame that writes past offset 28 it keeps a
+value of an earlier frame. A stale entry far below the true one makes the
+neighbourhood's upper end fall below its lower end, and the matcher then
+reads some 490 records, among them the true one, whose gates reject the
+rest, so every detection is unchanged and the mutant shows only in time.
+The new phase of the ``dense`` run writes a list that ends at bin offset
+27 and then a list at every bin, and times the probe frame that follows
+against the specification's burst rule (26 cycles plus the sum of each
+peak's cycles). On the mutant that frame took 1,148 cycles against a rule
+of 296 (153 without the mutant), and the run failed.
+
+Mutants 93 and 108. Both make the slice ingress queue its entries instead
+of passing an empty queue (93 inverts ``after_start``, which is read only
+there). A frame start itself then also waits in the queue, so the entry
+after it never meets an empty queue and the matcher's constants are always
+ready. Every entry of slice 0 then reaches the head one cycle later, and
+the queue still gives one entry a cycle. The ``latency`` run shows it as 22
+cycles against 21 for the peak in slice 0 (run on the mutated design of
+``mut_top0`` with the bench of this release), within the specification's
+26 cycles, and neither the rate rule nor any output value changes. The
+specification bounds the latency and sets no exact figure, so no check
+taken from it catches these two.
+
+Mutant 99. The mutant makes ``ahead_detection`` true also when the
+suppressor's second stage holds a frame end, so ``hits[DEPTH]`` compares
+the entry in the first stage with the frame end's fields as if it were a
+detection. ``ahead_end`` still clears the window's valid flags and masks
+every window hit, and the window words loaded from the frame end lie
+behind cleared flags. The change could only reach an output through a
+detection directly behind the frame end. The ingress sends a frame start to
+every slice before any beat of the next frame, and the slice queue keeps
+input order, so a frame start always lies between a frame end and the next
+frame's first detection. The frame start sends no slot down the slice
+head's pipeline, and the head stages and both suppressor stages shift on
+one enable, so an empty slot is in the first stage whenever the frame end
+is in the second. The stray hit then belongs to that empty slot, which the
+egress never sends. Reset clears both valid flags, and ``scan_en`` is low
+in functional mode. A probe of the suppressors over the twelve unmutated
+runs saw 1,864 frame ends in the second stage (233 in slice 2) and never a
+detection directly behind one.
+
+Mutant 105. After a hit the store's lower bound must become max(s_lo, s_hi
+- 2W) (interface specification, section Throughput and latency); the
+mutant takes the other arm, so the bound stays low, drops, or wraps near
+the bottom of the list. The new phase of the ``dense`` run writes slices 1
+and 2 at every bin and then sends probes in groups of three (b, b + 4, b and
+b, b + 2, b - 1, with a range gate of 2), whose third probe needs the
+position just below the store and must be read afresh. The mutant takes it
+for a hit and reads a slot that has since been overwritten, and the run
+failed with 5 errors (unresolved detections where the model resolves
+them). The phase adds 3,502 cycles to ``dense`` (26,974 cycles).
+
+Hung mutants
+------------
+
+In ``mut_top0`` seven mutants counted as caught because a run hung. In each
+case the run reached the sign-off's CPU time limit (16 s for ``latency``,
+60 s for ``backpressure``) and was killed with an empty log, so the bench
+had not named the fault: its only watchdog stood at 200,000 cycles, and its
+waits of 20,000 cycles follow one another. The bench now fails a run after
+2,000 cycles in which no beat is taken or sent while frames are open (the
+largest gap in the twelve unmutated runs is 150 cycles, figure
+``idle_worst_cycles``), sets each run's watchdog at twice its length, and
+stops after ten errors. On the mutated design of ``mut_top0`` rebuilt with
+this bench:
+
+========  ==============================================  ============  =================================================
+Mutant    Change                                          Run           Now
+========  ==============================================  ============  =================================================
+12        slice 2 head: ``decoder_last`` inverted in      latency       wrong detection (range 2496 for 2492), then
+          ``head_last``                                                 stall with 1 frame open, 3.1 s
+14        merger credit of slice 6: ``owed[2]`` stuck     backpressure  stall with 2 frames open, 9.1 s
+          at 0
+16        fabric reset synchroniser output stuck at 0     latency       "ahb transfer to 008 never completes", stopped
+                                                                        after ten errors
+19        slice 0 ``reset_n`` inverted                    latency       stall with 1 frame open, 1.8 s
+20        configuration crossing: ``capture`` stuck at 0  latency       stall with 1,135 beats queued, 1.1 s
+22        core reset hold counter bit 1 stuck at 0        latency       "COMMIT_BUSY never falls", then stall, 2.9 s
+104       ingress ``start_ready_next`` stuck at 0         latency       stall with 1,135 beats queued, 1.1 s
+========  ==============================================  ============  =================================================
+
+The times are wall-clock with ten runs side by side. ``make bench-stall-bad``
+(in CI) runs the ``latency`` run on an ingress that never takes a frame
+start and requires the stall message.
+
 Run times
 ---------
 
-Run times from ``make bench`` (the main test object at -O0) and from the
-sign-off build of run ``cov_top``:
+Run ``bench-profile`` sampled the sign-off's own build of the bench
+(``--only bench`` of commit ``ceb31bb``) in the ``frames`` run. The
+testbench's own code and the model took under 2% of the time. The rest
+went to the design's evaluation, about 60% in the slices' logic, and to
+the simulator's scheduler: 13% to testing the triggers of every clock,
+among them some 1,500 gated clocks, and 9% to the active region, both paid
+at every time step. Display output was small, and the build options are
+the sign-off's. The inputs were driven 0.1 ns after each rising edge, which
+made three time steps a core cycle out of two. The stream inputs now change
+at the falling edge, which is a time step anyway. With both builds run one
+after the other under the same load, ``frames`` took 3.43 s against 5.68 s
+and ``errors`` 12.97 s against 19.21 s of CPU. The bus inputs keep their
+delay, since the bus runs only in short phases.
 
-=================  =========  ==============  ==============
-Run                Cycles     make bench (s)  ``cov_top`` (s)
-=================  =========  ==============  ==============
-frames             19,931     3.6             2.3
-dense              23,472     4.0             3.6
-latency            2,628      0.5             0.3
-edges              30,763     4.2             3.3
-commit             18,297     3.2             2.0
-core_reset         12,653     2.5             1.4
-fabric_reset       11,816     2.4             1.3
-errors             74,518     12.7            7.9
-backpressure       23,073     5.1             2.5
-workload           9,842      2.1             1.1
-ahb                7,181      1.5             0.8
-saturation         72,838     14.8            8.4
-total                         56.6            34.9
-=================  =========  ==============  ==============
+Run times under the sign-off build of run ``signoff-101`` (cycles of the
+bench of this release):
+
+=================  =========  ==========
+Run                Cycles     CPU (s)
+=================  =========  ==========
+frames                19,936         4.1
+dense                 26,974         5.9
+latency                2,629         0.5
+edges                 30,764         6.3
+commit                18,307         4.2
+core_reset            12,663         2.2
+fabric_reset          11,818         4.2
+errors                74,521        15.0
+backpressure          22,978         4.2
+workload               9,843         2.7
+ahb                    7,181         1.9
+saturation            72,843        15.5
+total                310,457        66.6
+=================  =========  ==========
+
+The sign-off ran its checks side by side on a loaded machine (its bench
+figure ``rtl_simulation_s`` is 66.6 s), so these times are longer than
+those of a quiet machine; the bench of release 1.0 took 74 s in a
+comparable load (run ``bench_top0``).
 
 Each saturating counter needs at least 65,535 counted beats, one a cycle,
-so ``errors`` and ``saturation`` cannot be made much shorter. Together they
-take 16.3 s of the 34.9 s in the sign-off build.
+so ``errors`` and ``saturation`` cannot be made much shorter.
