@@ -8,7 +8,8 @@ copies, and the top ``rdh_top``, which the chip places as one block. The
 chip connects to the top alone. The slice's views are handed over as well,
 because the top's views hold each slice as a block. Both levels are signed
 off (SIGNOFF PASS in run ``closure-signoff``, one ``make signoff`` of a
-clean checkout). The open items are listed in section Deviations and open
+clean checkout, for release 1.0; release 1.0.1 passed the release bars in
+run ``release-101`` with the same layouts and figures). The open items are listed in section Deviations and open
 items below.
 
 Outline and floorplan
@@ -538,7 +539,8 @@ the ports in its section Clocks and ports of rdh_top. Every access is a
 Deviations and open items
 -------------------------
 
-Both levels are signed off in run ``closure-signoff``. The project
+Both levels are signed off in run ``closure-signoff`` and, under the
+release bars, in run ``release-101``. The project
 overview (posadas-rdh, section Status) keeps the current list of open
 items, and each deviation from the requirements is stated in the
 specification. The items that concern integration:

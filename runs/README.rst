@@ -299,3 +299,13 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513
      - signoff_101.rst
+   * - release-101, handoff-101
+     - both
+     - make signoff with --release on a clean checkout of c099750; hand-off and read-back
+     - +52.3 / +47.3 (extracted)
+     - 0
+     - +7.3 / +5.5 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513
+     - release_101.rst

@@ -73,6 +73,8 @@ record was written, so their figures and the summary's verdict are not in
 it. The layouts they judge are those of ``closure-signoff``, byte for byte,
 whose figures stand in ``runs/closure_signoff.rst``; the top's equivalence
 passed in CI on the same commit.
+Run ``release-101`` later ran all of them on the same sources and layouts,
+and all 13 items of its summary passed (``runs/release_101.rst``).
 
 What the run leaves out
 -----------------------
@@ -80,5 +82,4 @@ What the run leaves out
 The deck ran on 45 of the slice's 225 windows and 415 of the top's 2,074, as
 the command samples them. The scan shift simulation has no timing. The bench
 times depend on the load of the machine, which was shared with CI for part
-of the run. ``signoff run --release`` was not run on this release (see the
-README's Releases section).
+of the run. The release bars were judged afterwards, in run ``release-101``.
