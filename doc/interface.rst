@@ -100,7 +100,7 @@ Bits            Field
 ``[12:0]``      refined range, in 1/16 bin, unsigned
 ``[23:16]``     refined azimuth, in 1/16 beam, unsigned
 ``[55:32]``     velocity u, two's complement (18 bits, sign-extended)
-``[71:64]``     reserved, 0
+``[63:56]``     reserved, 0
 ``[79:64]``     magnitude m of the peak
 ``[82:80]``     fold hypothesis h, two's complement, -2 to 2
 ``[83]``        resolved: 1 when a candidate decided the velocity
@@ -122,11 +122,19 @@ Bits            Field
 ``[64]``        frames lost: set on the first trailer after each core reset
 ``[65]``        chirp configuration of the frame
 ``[66]``        no candidates: the frame had no list to match against
+``[67]``        list errors: 1 when the trailer adds a non-zero amount to
+                ERR_ORDER or ERR_OVERFLOW (revision 2; 0 in revision 1)
 others          0
 ==============  =========================================================
 
 Frame numbers count frames from 0 after each core reset and wrap at 65,536.
 The peak sequence number counts peak beats from 0 within each frame.
+
+The list-errors bit is 1 when any slice counted an order error or an overflow
+error in the frame, an overflow of a neighbour record included, and 0
+otherwise. The frame's own counts decide it, also once ERR_ORDER or
+ERR_OVERFLOW holds 65,535. Format errors do not set it. On detection beats,
+bit 67 is bit 3 of the magnitude.
 
 Frame processing
 ----------------
@@ -303,7 +311,7 @@ address is ignored.
 =========  ===============  =====  ===============================================  ============
 Address    Name             Type   Fields                                           Reset
 =========  ===============  =====  ===============================================  ============
-0x000      ID               RO     [31:0] 0x52444801                                0x52444801
+0x000      ID               RO     [31:0] 0x52444802, [7:0] is the revision         0x52444802
 0x004      CTRL             WO     [0] COMMIT: write 1 to commit                    ---
 0x008      STATUS           RO     [0] COMMIT_BUSY, [1] CORE_READY                  0
 0x010      SCALE_A          RW     [7:0] s for A                                    16
@@ -438,3 +446,18 @@ suppressor, [68:60] range bin, [72:69] beam, [84:73] sequence number,
 [96:85] wait count, [97] lower edge entry, [98] upper edge entry, [99]
 parity. Frame end fields: [15:0] frame number, [23:16] order errors and
 [31:24] overflow errors of the frame (each held at 255), [99] parity.
+
+Revisions
+---------
+
+The low byte of ID gives the revision of this interface that a netlist
+carries. This document specifies revision 2.
+
+========  ==========  ==========  =========================================
+Revision  ID          Releases    Change
+========  ==========  ==========  =========================================
+1         0x52444801  1.0, 1.0.1  first release
+2         0x52444802  1.1         trailer bit 67 (list errors), made as a
+                                  functional ECO on the routed top of
+                                  1.0.1, with the slices unchanged
+========  ==========  ==========  =========================================
