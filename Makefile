@@ -101,3 +101,5 @@ include mk/flat.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include tools/handoff.mk
+include mk/eco.mk
+include tools/eco.mk
