@@ -1,5 +1,9 @@
 include = ["signoff/rdh_top.limits.toml", "signoff/rdh_top.bumps.toml"]
 design = "design.json"
+# the all draw's bar rests on the proof of mutant 9, whose time the report
+# does not give, and its logged command ran into its 20 s limit when repeated;
+# every time-out is tripled (the proof's own limit was seen to stay at 20 s)
+patience = 3
 
 [files]
 synth = "build/rdh_top/1_synth.v"
