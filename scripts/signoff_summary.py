@@ -7,8 +7,9 @@ import os
 import re
 import sys
 
-STEPS = ("slice-layout", "top-layout", "signoff-slice", "signoff-top", "flat", "four-state", "scan-shift",
-         "layout-slice", "layout-top", "ir-slice", "ir-top", "access", "equivalence-top")
+STEPS = ("slice-layout", "top-layout", "eco1-layout", "signoff-slice", "signoff-top", "signoff-eco1",
+         "flat", "flat-eco1", "four-state", "four-state-eco1", "scan-shift", "scan-shift-eco1",
+         "layout-slice", "layout-top", "layout-eco1", "ir-slice", "ir-top", "ir-eco1", "access", "equivalence-top")
 FLAT_SESSIONS = ("func_ss", "func_ff", "shift_ss", "shift_ff")
 SCAN_CHAINS = {"slice": 4, "top": 35}
 
@@ -57,18 +58,22 @@ def drop_of(item):
     return f"{float(percent):.2f}% {float(millivolts):.2f} mV at {instance} ({x}, {y})"
 
 
-def signoff(step, log, folder):
+def signoff(step, log, source):
+    folder, name = source
     path = os.path.join(folder, "report.json")
     try:
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise ReadError(f"{path} is not JSON: {error}")
+    if report.get("name") != name:
+        raise ReadError(f"{path} is the report of {report.get('name')}, not {name}")
     verdict = report.get("verdict")
     last = [line for line in log.splitlines() if line.startswith("SIGNOFF ")]
     if not last:
         raise ReadError("the run printed no verdict")
-    if not last[-1].startswith(f"SIGNOFF {verdict} "):
-        raise ReadError(f"the run ended '{last[-1]}', but {path} holds {verdict}, so the report is not this run's")
+    if not re.match(rf"SIGNOFF {re.escape(str(verdict))} {re.escape(name)}[: ]", last[-1]):
+        raise ReadError(f"the run ended '{last[-1]}', but {path} holds {verdict} of {name},"
+                        " so the report is not this run's")
     checks = report.get("checks")
     if not isinstance(checks, dict) or not checks:
         raise ReadError(f"{path} lists no checks")
@@ -175,20 +180,32 @@ def main():
     parser.add_argument("--logs", required=True, help="folder with STEP.log and STEP.status of each step")
     parser.add_argument("--slice-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--eco1-signoff", required=True)
     parser.add_argument("--slice-gds", required=True)
     parser.add_argument("--top-gds", required=True)
+    parser.add_argument("--eco1-gds", required=True)
     parser.add_argument("--out", help="summary file")
     parser.add_argument("--expect-failure", choices=("figures", "read"),
                         help="exit 0 only when an item failed, or when a report or figure could not be read")
+    parser.add_argument("--expect-item", choices=STEPS,
+                        help="with --expect-failure, the one item that must fail")
     arguments = parser.parse_args()
+    if arguments.expect_item and not arguments.expect_failure:
+        parser.error("--expect-item needs --expect-failure")
 
     readers = {
         "slice-layout": (layout, arguments.slice_gds), "top-layout": (layout, arguments.top_gds),
-        "signoff-slice": (signoff, arguments.slice_signoff), "signoff-top": (signoff, arguments.top_signoff),
-        "flat": (flat, None), "four-state": (four_state, None), "scan-shift": (scan_shift, None),
+        "eco1-layout": (layout, arguments.eco1_gds),
+        "signoff-slice": (signoff, (arguments.slice_signoff, "rdh_slice")),
+        "signoff-top": (signoff, (arguments.top_signoff, "rdh_top")),
+        "signoff-eco1": (signoff, (arguments.eco1_signoff, "rdh_top-eco1")),
+        "flat": (flat, None), "flat-eco1": (flat, None),
+        "four-state": (four_state, None), "four-state-eco1": (four_state, None),
+        "scan-shift": (scan_shift, None), "scan-shift-eco1": (scan_shift, None),
         "layout-slice": (layout_check, None), "layout-top": (layout_check, None),
-        "ir-slice": (ir_check, None), "ir-top": (ir_check, None), "access": (access, None),
-        "equivalence-top": (equivalence, None),
+        "layout-eco1": (layout_check, None),
+        "ir-slice": (ir_check, None), "ir-top": (ir_check, None), "ir-eco1": (ir_check, None),
+        "access": (access, None), "equivalence-top": (equivalence, None),
     }
     lines = []
     failed = []
@@ -207,7 +224,7 @@ def main():
             unread.append(step)
         if verdict != "pass":
             failed.append(step)
-        lines.append(f"{step:14s} {verdict:5s} {text}")
+        lines.append(f"{step:15s} {verdict:5s} {text}")
     lines.append(f"items: {len(STEPS) - len(failed)} of {len(STEPS)} passed")
     print("\n".join(lines))
     if arguments.out:
@@ -220,7 +237,10 @@ def main():
         ok = bool(failed) and not unread
     else:
         return 1 if failed else 0
-    print(f"CHECK {'PASS' if ok else 'FAIL'}: expected a failure to {arguments.expect_failure}, "
+    if arguments.expect_item:
+        ok &= failed == [arguments.expect_item]
+    place = f" at {arguments.expect_item} alone" if arguments.expect_item else ""
+    print(f"CHECK {'PASS' if ok else 'FAIL'}: expected a failure to {arguments.expect_failure}{place}, "
           f"got {', '.join(failed) or 'none'} failed and {', '.join(unread) or 'none'} unread")
     return 0 if ok else 1
 
