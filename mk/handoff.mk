@@ -10,20 +10,29 @@ HANDOFF_DATABASE_rdh_slice := $(HANDOFF_SLICE_BUILD)/6_1_eco.odb
 HANDOFF_DATABASE_rdh_top := $(HANDOFF_TOP_BUILD)/6_final.odb
 HANDOFF_SIGNOFF_rdh_slice := $(HANDOFF_SLICE_SIGNOFF)
 HANDOFF_SIGNOFF_rdh_top := $(HANDOFF_TOP_SIGNOFF)
+HANDOFF_TOP_CONFIG ?= signoff/rdh_top.toml
 HANDOFF_LEVELS := rdh_slice rdh_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_STA := sta -no_splash -threads $(THREADS) -exit
 HANDOFF_TOLERANCE_PS ?= 2
 
-.PHONY: handoff handoff-files handoff-views handoff-sdc handoff-activity handoff-ir handoff-sums \
+.PHONY: handoff handoff-level-set handoff-files handoff-views handoff-sdc handoff-activity handoff-ir handoff-sums \
   handoff-readback handoff-readback-place handoff-readback-timing handoff-bad handoff-readback-place-bad \
   $(HANDOFF_MODES:%=handoff-readback-timing-%)
 
 # every file is written afresh, in this order, since the top's views read the
-# slice's hand-off views
+# slice's hand-off views; release 1.1's top is the ECO's, in its own folder
+# beside the same slice views
+HANDOFF_ECO1 = HANDOFF=$(HANDOFF)/eco1 HANDOFF_TOP_BUILD=$(ECO1) HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/rdh_top_eco1 \
+  HANDOFF_TOP_CONFIG=signoff/rdh_top_eco1.toml
+
 handoff:
 	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-level-set
+	$(MAKE) --no-print-directory handoff-level-set $(HANDOFF_ECO1)
+
+handoff-level-set:
 	$(MAKE) --no-print-directory handoff-files
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
@@ -53,7 +62,7 @@ handoff-activity:
 	@mkdir -p $(HANDOFF)/rdh_slice/activity $(HANDOFF)/rdh_top/activity
 	python3 scripts/handoff.py activity --config signoff/rdh_slice.toml --report $(HANDOFF_SLICE_SIGNOFF) \
 	  --out $(HANDOFF)/rdh_slice/activity
-	python3 scripts/handoff.py activity --config signoff/rdh_top.toml --report $(HANDOFF_TOP_SIGNOFF) \
+	python3 scripts/handoff.py activity --config $(HANDOFF_TOP_CONFIG) --report $(HANDOFF_TOP_SIGNOFF) \
 	  --out $(HANDOFF)/rdh_top/activity
 
 # worst drop per rail, drop maps, load and sources
@@ -64,13 +73,15 @@ handoff-ir:
 	cp signoff/rdh_top.bumps.toml $(HANDOFF)/rdh_top/ir/
 
 handoff-sums:
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -path './logs/*' ! -path './readback/*' | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -path './logs/*' ! -path './readback/*' ! -path './eco1/*' \
+	  | sort | xargs sha256sum > SHA256SUMS
 	@wc -l < $(HANDOFF)/SHA256SUMS | xargs echo "handoff: files"
 
 # read-back of the top's hand-off: its abstract and slow view placed once in
 # a session of the router, and its netlist, parasitics and constraints timed
 # one corner a session against the sign-off run's figures
 handoff-readback: handoff-readback-place handoff-readback-timing
+	$(MAKE) --no-print-directory handoff-readback-place handoff-readback-timing $(HANDOFF_ECO1)
 
 handoff-readback-timing: $(HANDOFF_MODES:%=handoff-readback-timing-%)
 

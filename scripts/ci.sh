@@ -50,6 +50,10 @@ signoff_step build/ci/slice_function.log signoff/rdh_slice.toml --only $function
 slice_job=$!
 signoff_step build/ci/top_function.log signoff/rdh_top.toml --only $function_checks --out build/ci/top_function > /dev/null &
 top_job=$!
+# the ECO's checks read patched copies of rtl/ and tb/
+make --no-print-directory eco1-sources > build/ci/eco1_sources.log 2>&1
+signoff_step build/ci/eco1_function.log signoff/rdh_top_eco1.toml --only $function_checks --out build/ci/eco1_function > /dev/null &
+eco1_job=$!
 
 # layout of the slice and the top's netlist
 step "slice flow to placement" make ci-flow
@@ -60,6 +64,7 @@ step "slice early sign-off" signoff_step build/ci/slice_early.log signoff/rdh_sl
 step "bench rejects a beat changed under a low tready" make bench-hold-bad
 step "bench rejects error counters that wrap" make bench-saturation-bad
 step "bench names a stalled input" make bench-stall-bad
+step "revision 2 bench rejects the released RTL" make eco1-bench-bad
 step "layout, drop and access checks reject bad inputs" make check-layout-bad check-ir-bad check-access-bad
 step "sign-off summary and hand-off scripts reject bad inputs" make signoff-summary-bad handoff-bad
 step "top synthesis" make top-synth
@@ -76,6 +81,11 @@ status=$?
 echo "=== top function"
 cat build/ci/top_function.log
 record "top function" $status $((SECONDS - start))
+wait $eco1_job
+status=$?
+echo "=== ECO 1 function"
+cat build/ci/eco1_function.log
+record "ECO 1 function" $status $((SECONDS - start))
 
 echo
 for name in "${failures[@]}"; do
