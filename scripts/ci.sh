@@ -50,9 +50,11 @@ signoff_step build/ci/slice_function.log signoff/rdh_slice.toml --only $function
 slice_job=$!
 signoff_step build/ci/top_function.log signoff/rdh_top.toml --only $function_checks --out build/ci/top_function > /dev/null &
 top_job=$!
-# the ECO's checks read patched copies of rtl/ and tb/
+# the ECO's checks read patched copies of rtl/ and tb/; its mutants run in
+# make signoff, since a third mutant run here took CI past its aim and left the
+# proof of top mutant 9 undecided
 make --no-print-directory eco1-sources > build/ci/eco1_sources.log 2>&1
-signoff_step build/ci/eco1_function.log signoff/rdh_top_eco1.toml --only $function_checks --out build/ci/eco1_function > /dev/null &
+signoff_step build/ci/eco1_function.log signoff/rdh_top_eco1.toml --only lock,design,bench,coverage --out build/ci/eco1_function > /dev/null &
 eco1_job=$!
 
 # layout of the slice and the top's netlist
