@@ -27,7 +27,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,slice-layout,$(SIGNOFF_MAKE) slice-final slice-views)
 	$(call signoff_step,top-layout,$(SIGNOFF_MAKE) top-final)
-	$(call signoff_step,eco1-layout,$(SIGNOFF_MAKE) eco1 eco1-synth)
+	$(call signoff_step,eco1-layout,$(SIGNOFF_MAKE) eco1-sources eco1 eco1-synth)
 	$(call signoff_step,signoff-slice,$(SIGNOFF_RUN) signoff/rdh_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_slice)
 	$(call signoff_step,signoff-top,$(SIGNOFF_RUN) signoff/rdh_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_top)
 	$(call signoff_step,signoff-eco1,$(SIGNOFF_RUN) signoff/rdh_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_top_eco1)
