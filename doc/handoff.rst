@@ -10,6 +10,11 @@ drop reports that sign-off produced for it. ``make handoff`` writes them into
 sign-off runs. Nothing in ``build/handoff/`` is committed, and every file can
 be written again from a checkout, its flow and its two sign-off runs.
 
+Release 1.1 carries revision 2 of the interface, made as a functional ECO on
+the routed top of release 1.0.1 (``build/rdh_top_eco1``). ``make handoff``
+writes its hand-off into ``build/handoff/eco1/``, described in section The
+ECO top of release 1.1, beside that of release 1.0.1.
+
 ``make handoff`` rebuilds nothing. It reads the last database of each level
 and the two sign-off folders, so ``make slice``, ``make top`` and both
 sign-off runs (or ``make signoff``) must come first. It stops at the first
@@ -94,6 +99,25 @@ the specification (``scripts/handoff.py pins``): the peak stream and AHB-Lite
 pins on the west edge, the detection pins on the east edge, ``clk`` within
 10 um of the southwest corner, every other signal pin on an edge, and both
 supplies on M9 alone.
+
+The ECO top of release 1.1
+--------------------------
+
+``build/handoff/eco1/`` holds the same files as ``build/handoff/``, written by
+the same steps with ``HANDOFF_TOP_BUILD=build/rdh_top_eco1``,
+``HANDOFF_TOP_SIGNOFF=build/signoff/rdh_top_eco1`` and the ECO's sign-off
+configuration (``signoff/rdh_top_eco1.toml``) for the activity window:
+
+* ``rdh_top/``: the ECO top's GDS, LEF abstract, Liberty views at SS, TT and
+  FF, gate netlist, SPEF of each corner, SDC of each mode, virus activity of
+  the patched bench and drop reports. Its design name stays ``rdh_top``.
+* ``rdh_slice/``: the slice's files, byte for byte those of release 1.0.1,
+  since the ECO leaves the slice untouched.
+* ``SHA256SUMS`` over both folders.
+
+``make handoff-readback`` reads back both tops, the ECO's against its own
+sign-off run. The ECO keeps the top's ports, pin shapes and outline, which
+sign-off's ``frozen`` check holds to release 1.0.1's routed top.
 
 Virus activity
 --------------

@@ -9,8 +9,33 @@ chip connects to the top alone. The slice's views are handed over as well,
 because the top's views hold each slice as a block. Both levels are signed
 off (SIGNOFF PASS in run ``closure-signoff``, one ``make signoff`` of a
 clean checkout, for release 1.0; release 1.0.1 passed the release bars in
-run ``release-101`` with the same layouts and figures). The open items are listed in section Deviations and open
-items below.
+run ``release-101`` with the same layouts and figures). Release 1.1 changes
+the top by a functional ECO and is not signed off yet (section Release 1.1).
+The open items are listed in section Deviations and open items below.
+
+Release 1.1
+-----------
+
+Release 1.1 carries revision 2 of the interface (the interface
+specification, section Revisions): trailer bit 67 flags the frame's order
+and overflow errors, and ID reads 0x52444802. It is made as a functional ECO
+on the routed top of release 1.0.1, so for the chip:
+
+* The ports, pin shapes, pin order, outline, clock tree and placement of the
+  top are those of release 1.0.1, which sign-off's ``frozen`` check holds.
+  The floorplan, the bump plan and the pin tables below stand unchanged.
+* The slices are untouched, and their views are those of release 1.0.1 byte
+  for byte.
+* The top's GDS, gate netlist, SPEF, timing views and virus activity are new
+  (``build/handoff/eco1/rdh_top``). The change adds 21 cells to the spine and
+  removes one, and reroutes the nets whose pins changed (``runs/eco1.rst``).
+* Software that reads ID sees the new revision. A tracker that ignores bit
+  67 of the trailer, which revision 1 sends as 0, sees no other change.
+
+The ECO top ended sign-off in run ``signoff-11`` with every check passed but
+mutants, whose all draw caught 25 of 30 against a bar of 26 (the project
+overview, section Status). Its timing, drop and power equal release 1.0.1's
+within 1.0 ps, 0.01 mV and 2 uW (``runs/eco1.rst``).
 
 Outline and floorplan
 ---------------------

@@ -309,3 +309,33 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513
      - release_101.rst
+   * - mutants-fresh, mutants-p3
+     - top
+     - mutants of the top's draw, before and with patience 3
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - eco1.rst
+   * - eco1-trial, ci-eco1-trial
+     - ECO top
+     - ECO stage and sign-off without bench checks; CI with the ECO's mutants
+     - +46.3 (extracted)
+     - 0
+     - +5.5 (FF)
+     - ---
+     - 0
+     - 29,533
+     - eco1.rst
+   * - signoff-11
+     - all three
+     - make signoff with --record on a clean checkout of 60da78e; the ECO's steps on 812e55b
+     - +52.3 / +47.3 / +46.3 (extracted)
+     - 0
+     - +7.3 / +5.5 / +5.5 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513 / 29,533
+     - eco1.rst

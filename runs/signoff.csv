@@ -44,3 +44,26 @@ rdh_top,setup_slack_ns,0.047287
 rdh_top,synth_cells,21896
 rdh_top,timed_endpoints,43138
 rdh_top,wire_length_um,494750
+rdh_top-eco1,bench_detection_rate_pct,100
+rdh_top-eco1,bench_idle_worst_cycles,2
+rdh_top-eco1,bench_latency_cycles,21
+rdh_top-eco1,bench_one_beat_frame_cycles,11.5
+rdh_top-eco1,bench_peak_rate_pct,100
+rdh_top-eco1,bench_slice_peak_rate_pct,100
+rdh_top-eco1,bench_slice_virus_end_ns,9756
+rdh_top-eco1,bench_slice_virus_start_ns,9533
+rdh_top-eco1,bench_top_virus_end_ns,7476
+rdh_top-eco1,bench_top_virus_start_ns,2607
+rdh_top-eco1,cell_area_um2,5769.93
+rdh_top-eco1,core_area_um2,24194.2
+rdh_top-eco1,die_area_um2,202629
+rdh_top-eco1,excepted_endpoints,836
+rdh_top-eco1,exceptions,9
+rdh_top-eco1,hold_slack_ns,0.005511
+rdh_top-eco1,max_delays_ns,1
+rdh_top-eco1,period_ns,1
+rdh_top-eco1,power_mw,270.117
+rdh_top-eco1,setup_slack_ns,0.046319
+rdh_top-eco1,synth_cells,21880
+rdh_top-eco1,timed_endpoints,43138
+rdh_top-eco1,wire_length_um,495969
