@@ -165,3 +165,51 @@ same as the top's (``runs/top_mutants.rst``).
 The same CI trial took 1,369 s, and the machine's memory ran out during it:
 the kernel ended the ECO's first sign-off run (``eco1-record``, 5 minutes
 in). CI and whole sign-off runs are not to share the machine.
+
+The project's summary passed 19 of its 20 items, failing on the ECO's
+sign-off verdict alone (``runs/excerpts/summary_signoff_11.txt``). For the
+ECO top it gives:
+
+==================  ===========================================================
+Item                Result
+==================  ===========================================================
+flat timing         setup/hold func SS +42.4/+21.8 ps (1.0.1: +41.0/+21.8),
+                    func FF +189.4/+5.5 ps, shift SS +774.3/+21.8 ps, shift FF
+                    +899.4/+5.5 ps; insertion 428 to 528 ps, skew 77.3 ps
+                    across the hierarchy
+four-state run      no control output unknown after reset, on the patched RTL
+scan shift          35 of 35 top chains through the ECO netlist, 4 of 4 slice
+                    chains
+layout              SLVT 4.36%, widest channel 7.99 um
+drop                VDD 0.93% (5.88 mV), VSS 1.05% (6.63 mV), as 1.0.1
+==================  ===========================================================
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-readback`` on the build of run
+``signoff-11`` (``handoff-11``) wrote 39 files for release 1.0.1 and 39 for
+the ECO top in ``build/handoff/eco1``. The ECO's slice files and its top's
+LEF abstract are byte for byte those of release 1.0.1; its GDS, netlist,
+SPEF, timing views, constraints and activity are its own. The read-back
+placed the ECO top's abstract and slow view cleanly (427 signal pins, each
+with timing) and timed its netlist within 0.73 ps of its sign-off run:
+
+::
+
+    setup func SS: read back 45.59 ps, sign-off 46.32 ps, difference -0.73 ps (at most 2.0 ps)
+    hold func FF: read back 5.51 ps, sign-off 5.51 ps, difference +0.00 ps (at most 2.0 ps)
+    setup shift SS: read back 774.34 ps, sign-off 774.34 ps, difference +0.00 ps (at most 2.0 ps)
+    hold shift FF: read back 5.51 ps, sign-off 5.51 ps, difference +0.00 ps (at most 2.0 ps)
+
+Not checked
+-----------
+
+* The lock check passes the ECO's configuration but has no locked limits
+  file of its name to hold it to; the configuration includes the top's
+  locked limits and bumps.
+* The new cells are placed and timed by the ECO stage, which holds the new
+  paths to 40 ps of setup and 5 ps of hold in its own extraction; only
+  sign-off's figures decide.
+* The release bars have not been run on release 1.1.
+
