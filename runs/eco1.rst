@@ -162,7 +162,10 @@ draw scored 25 of 30. The ECO's mutants therefore run in ``make signoff``,
 not in CI. The draw, the bench's checks and the survivors are otherwise the
 same as the top's (``runs/top_mutants.rst``).
 
-The same CI trial took 1,369 s, and the machine's memory ran out during it:
+Without the ECO's mutants, ``.ci/run`` on a clean checkout of ``1229657``
+passed 17 of 17 steps in 1,055 s on an otherwise quiet machine
+(``ci-eco1``). The CI trial with them took 1,369 s, and the machine's memory
+ran out during it:
 the kernel ended the ECO's first sign-off run (``eco1-record``, 5 minutes
 in). CI and whole sign-off runs are not to share the machine.
 
