@@ -65,3 +65,29 @@ check-access-bad:
 	for log in $(sort $(wildcard $(CHECKS_CASES)/access_bad_log/*.log)); do \
 	  python3 scripts/check_access.py --expect-failure read --log $$log || exit 1; \
 	done
+
+# Mutant 9 of the top's all draw inverts bit 121 of the fetch multiplexer's
+# default row in slice 6. This proves, on the RTL that both tops share, that
+# slice 6 never loads that row into its row cache in function mode, so the
+# mutant cannot change an output. The bad input is slice 7, which loads it at
+# the frame's upper edge: there the same assertion must fail.
+PROOF_DIR ?= $(BUILD)/proof
+
+.PHONY: proof-default-row proof-default-row-bad
+
+proof-default-row:
+	@rm -rf $(PROOF_DIR)/default_row_prove
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f -d $(abspath $(PROOF_DIR))/default_row_prove default_row.sby prove > $(abspath $(PROOF_DIR))/default_row_prove.log 2>&1 \
+	  || { tail -20 $(PROOF_DIR)/default_row_prove.log; exit 1; }
+	@grep -q 'successful proof by k-induction' $(PROOF_DIR)/default_row_prove.log
+	@grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/default_row_prove.log
+	@echo "proof-default-row: slice 6 never loads the default row (k-induction)"
+
+proof-default-row-bad:
+	@rm -rf $(PROOF_DIR)/default_row_bad
+	@mkdir -p $(PROOF_DIR)
+	! { cd formal && sby -f -d $(abspath $(PROOF_DIR))/default_row_bad default_row.sby bad > $(abspath $(PROOF_DIR))/default_row_bad.log 2>&1; }
+	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/default_row_bad.log
+	@grep -m 1 'failed assertion default_row_proof.u_core.* at default_row_core.sv' $(PROOF_DIR)/default_row_bad.log
+	@echo "proof-default-row-bad: slice 7 loads the default row, and the proof says so"

@@ -67,6 +67,7 @@ step "bench rejects a beat changed under a low tready" make bench-hold-bad
 step "bench rejects error counters that wrap" make bench-saturation-bad
 step "bench names a stalled input" make bench-stall-bad
 step "revision 2 bench rejects the released RTL" make eco1-bench-bad
+step "proof that slice 6 never loads the default row, and slice 7 rejected" make proof-default-row proof-default-row-bad
 step "layout, drop and access checks reject bad inputs" make check-layout-bad check-ir-bad check-access-bad
 step "sign-off summary and hand-off scripts reject bad inputs" make signoff-summary-bad handoff-bad
 step "top synthesis" make top-synth
