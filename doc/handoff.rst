@@ -118,7 +118,8 @@ configuration (``signoff/rdh_top_eco1.toml``) for the activity window:
 ``make handoff-readback`` reads back both tops, the ECO's against its own
 sign-off run. The ECO keeps the top's ports, pin shapes and outline, which
 sign-off's ``frozen`` check holds to release 1.0.1's routed top, and its
-abstract came out byte for byte that of release 1.0.1 in run ``signoff-11``.
+abstract came out byte for byte that of release 1.0.1 in runs ``signoff-11``
+and ``release-11``.
 
 Virus activity
 --------------

@@ -10,7 +10,7 @@ because the top's views hold each slice as a block. Both levels are signed
 off (SIGNOFF PASS in run ``closure-signoff``, one ``make signoff`` of a
 clean checkout, for release 1.0; release 1.0.1 passed the release bars in
 run ``release-101`` with the same layouts and figures). Release 1.1 changes
-the top by a functional ECO and is not signed off yet (section Release 1.1).
+the top by a functional ECO, which is not signed off (section Release 1.1).
 The open items are listed in section Deviations and open items below.
 
 Release 1.1
@@ -32,9 +32,12 @@ on the routed top of release 1.0.1, so for the chip:
 * Software that reads ID sees the new revision. A tracker that ignores bit
   67 of the trailer, which revision 1 sends as 0, sees no other change.
 
-The ECO top ended sign-off in run ``signoff-11`` with every check passed but
-mutants, whose all draw caught 25 of 30 against a bar of 26 (the project
-overview, section Status). Its timing, drop and power equal release 1.0.1's
+The ECO top ended sign-off under the release bars in run ``release-11``, as
+in run ``signoff-11``, with every check passed but mutants, whose all draw
+caught 25 of 30 against a bar of 26. The survivor that makes the difference,
+mutant 9, is equivalent in function mode by the project's own proof, and the
+item stands open (the project overview, section Status;
+``runs/release_11.rst``). Its timing, drop and power equal release 1.0.1's
 within 1.0 ps, 0.01 mV and 2 uW (``runs/eco1.rst``).
 
 Outline and floorplan

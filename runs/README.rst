@@ -339,3 +339,13 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513 / 29,533
      - eco1.rst
+   * - release-11, handoff-11r
+     - all three
+     - make signoff with --release on a clean checkout of 6c5ab6e; hand-off and read-back
+     - +52.3 / +47.3 / +46.3 (extracted)
+     - 0
+     - +7.3 / +5.5 / +5.5 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513 / 29,533
+     - release_11.rst

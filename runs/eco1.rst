@@ -162,6 +162,16 @@ draw scored 25 of 30. The ECO's mutants therefore run in ``make signoff``,
 not in CI. The draw, the bench's checks and the survivors are otherwise the
 same as the top's (``runs/top_mutants.rst``).
 
+In the release run ``release-11``, the only run on the machine, the check
+again counted 9 equivalent at the 1.0.1 top (26 of 30, with mutant 32
+drawn in its place) and left it a survivor at the ECO top (25 of 30), with
+``--cpu=20`` in the logged command at both. Load therefore does not explain
+it. The mutant is equivalent in function mode: ``make proof-default-row``
+proves by k-induction that slice 6 never loads the multiplexer's default
+row, and fails as it should for slice 7, which loads it. The item stands in
+``signoff/pending`` with a 'tool:' reason, and that proof stands in for it
+(``runs/release_11.rst``, section The ECO's failed check).
+
 Without the ECO's mutants, ``.ci/run`` on a clean checkout of ``1229657``
 passed 17 of 17 steps in 1,055 s on an otherwise quiet machine
 (``ci-eco1``). The CI trial with them took 1,369 s, and the machine's memory
@@ -214,5 +224,7 @@ Not checked
 * The new cells are placed and timed by the ECO stage, which holds the new
   paths to 40 ps of setup and 5 ps of hold in its own extraction; only
   sign-off's figures decide.
-* The release bars have not been run on release 1.1.
+* Under the release bars (run ``release-11``) the ECO top fails on mutants
+  alone, as in ``signoff-11``. With the pending row the item is open, and
+  the release bars accept nothing open, so it is not signed off.
 
