@@ -138,6 +138,13 @@ hold, shift, FF           +5.51 ps        +5.51 ps        0.00 ps
 The top of release 1.0.1 read back +46.84 / +5.52 ps against +47.29 / +5.52
 ps in the function mode, as in run ``handoff-101``.
 
+CI
+--
+
+``.ci/run`` on a clean checkout of ``444a7c0`` passed 18 of 18 steps in
+999 s on an otherwise quiet machine (``ci-release-11``), with the
+default-row proof and its bad input as the new step.
+
 What the release leaves open
 ----------------------------
 
