@@ -1,6 +1,8 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 3
 BENCH_SEED ?= 1
+# the core clock period in ns that the runs apply, as sign-off adds it
+BENCH_PERIOD ?= 1
 BENCH_RUNS := frames dense latency edges commit core_reset fabric_reset errors backpressure workload ahb saturation
 BENCH_FOUR_STATE_RUN := core_reset
 
@@ -34,7 +36,7 @@ $(BENCH_BIN): $(BENCH_TB) $(BENCH_RTL)
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=1 > $(BENCH_DIR)/logs/$*.log 2>&1; \
+	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	seconds=$$(echo "$$end - $$start" | bc); \
 	if grep -v '^- ' $(BENCH_DIR)/logs/$*.log | tail -n 1 | grep -qx 'BENCH PASS' && \
@@ -57,7 +59,7 @@ bench-four-state: $(BENCH_TB) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(abspath $(BENCH_TB) $(BENCH_RTL)) > $(BENCH_DIR)/poppy/files.f
 	cd $(BENCH_DIR)/poppy && poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f files.f \
-	  --top rdh_top_tb --seed $(BENCH_SEED) +test=$(BENCH_FOUR_STATE_RUN) +seed=$(BENCH_SEED) +period_ns=1 \
+	  --top rdh_top_tb --seed $(BENCH_SEED) +test=$(BENCH_FOUR_STATE_RUN) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	  > run.log 2>&1; \
 	status=$$?; tail -n 3 run.log; \
 	test $$status = 0 && grep -v '^- ' run.log | tail -n 1 | grep -qx 'BENCH PASS'
