@@ -14,8 +14,17 @@ if {$mode ni {func shift}} {
 }
 
 # core clock
+# CORE_PERIOD is the functional period in ps: 1000 for release 1.1, 833 for
+# the 1.2 GHz grade; every figure below that depends on it is derived here
+set core_period [rdh_setting CORE_PERIOD 1000]
+# the slice's port budget: the share of the period that the top takes on
+# each side of a slice port (the plan, section Timing budgets)
+set slice_budgets [dict create 1000 550 833 500]
+if {![dict exists $slice_budgets $core_period]} {
+    error "CORE_PERIOD must be one of [dict keys $slice_budgets], not $core_period"
+}
 if {$mode eq "func"} {
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 } else {
     create_clock -name clk -period 10000 [get_ports clk]
 }
@@ -58,7 +67,7 @@ set_load 10 $outputs
 # top interface
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {$mode eq "func" ? 550 : 3000}]
+set budget [expr {$mode eq "func" ? [dict get $slice_budgets $core_period] : 3000}]
 # hold counts from the mean clock arrival with no delay from the top, so the top's clock-to-output is
 # the margin for skew between the two levels
 set_input_delay {*}$outside -max $budget $inputs

@@ -14,8 +14,14 @@ if {$mode ni {func shift}} {
 }
 
 # core and fabric clocks
+# CORE_PERIOD is the functional period of clk in ps: 1000 for release 1.1,
+# 833 for the 1.2 GHz grade; the port budgets below stay in absolute time
+set core_period [rdh_setting CORE_PERIOD 1000]
+if {$core_period ni {1000 833}} {
+    error "CORE_PERIOD must be 1000 or 833, not $core_period"
+}
 if {$mode eq "func"} {
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name hclk -period 2500 [get_ports hclk]
 } else {
     create_clock -name clk -period 10000 [get_ports clk]
@@ -117,13 +123,18 @@ if {$mode eq "shift"} {
 # rst_n and hresetn are asserted asynchronously and reach registers only at the first stage of their own
 # rdh_sync, so those paths are bounded by the crossing limit and have no hold check; the path from hresetn
 # that holds ahb_hreadyout high stays timed on hclk
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
+# the bound is one core period, at most the 1.0 ns crossing limit: a reset edge that reaches the first
+# stage within one cycle of clk is taken by the next edge or the one after, as for any synchroniser input
+set crossing_bound [expr {min(1000, $core_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
 
 # clk and hclk crossings
 # every crossing between the two clocks is a four-phase handshake through rdh_sync, or data held stable
-# while its request is synchronised, so the paths are bounded by the crossing limit and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# while its request is synchronised, so the paths are bounded by the crossing limit and have no hold check;
+# the bound is one core period, at most the 1.0 ns limit, so that held data settles before the
+# synchronised request, which takes at least one full clk period, can enable its capture
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
