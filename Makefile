@@ -103,3 +103,5 @@ include mk/handoff.mk
 include tools/handoff.mk
 include mk/eco.mk
 include tools/eco.mk
+include mk/grade.mk
+include tools/grade.mk

@@ -325,3 +325,121 @@ the limits in ``signoff/rdh_slice.limits.toml`` and
 shift simulation, the four-state reset run, flat timing across the hierarchy,
 insertion delay, skew, utilisation, channel widths, the SLVT share, the worst
 drop per rail with its location, and the floorplan and scan targets in CI.
+
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 is a 1.2 GHz grade of the revision 2 design, implemented afresh
+at both levels as ``rdh_slice-1200`` and ``rdh_top-1200`` with ``clk`` at
+0.833 ns. Every other target of release 1.1 stands. The grade reads the same
+constraint files with ``CORE_PERIOD`` at 833 ps, and its own layout scripts
+lie in ``flow/rdh_slice_1200`` and ``flow/rdh_top_1200``. Its RTL is revision
+2 with one further patch to the distributor, described below.
+
+Cycle budget
+~~~~~~~~~~~~
+
+=========================================  ============  ============
+Item at SS, 5% derate                      1.0 GHz (ps)  1.2 GHz (ps)
+=========================================  ============  ============
+period                                     1000          833
+setup uncertainty                          30            30
+clock-to-output and setup of a scan flop   about 100     about 100
+logic and wire between registers           about 870     about 700
+=========================================  ============  ============
+
+The deepest register paths of the slice (matcher, decoder) have 15 to 24
+levels, and those of the top (merger judge, queue counts) 16 to 21. They
+fit the shorter cycle only with SLVT cells on their critical part, which
+synthesis places at the grade's period.
+
+Port and slice budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in absolute time, so the time left inside the block
+shrinks by the whole 167 ps.
+
+==========================  ========================  ============================
+Interface                   Budget (outside)          Left inside at 0.833 ns
+==========================  ========================  ============================
+``s_axis_*``                450 ps in and out         353 ps after uncertainty
+``m_axis_*``                550 ps in and out         253 ps after uncertainty
+``ahb_*``                   1.1 ns on ``hclk``        unchanged (2.5 ns period)
+other ports                 0.5 ns                    303 ps after uncertainty
+slice ports                 500 ps for the top        303 ps for the slice
+crossings, reset inputs     one ``clk`` period        833 ps, under the 1.0 ns limit
+==========================  ========================  ============================
+
+Both stream interfaces have a register that takes a port input and drives a
+port output in one cycle: the merger's port registers between
+``m_axis_tready`` and ``m_axis_tdata``, and the distributor's ``ready``
+between ``s_axis_tvalid`` and ``s_axis_tready``. The two budgets together
+exceed the period (1,100 and 900 ps), so the grade top holds these registers
+in regions of the spine beside their pins, the merger's within 40 um of the
+east edge and the distributor's within 40 um of the west edge.
+
+The slice port budget follows from the slice's own port paths at 1.0 GHz.
+With 550 ps outside, the routed release 1.1 slice had 183 ps to spare from
+its inputs and 137 ps to its outputs, so its inside paths take about 237 and
+283 ps. At 0.833 ns a budget of 500 ps leaves the slice 303 ps, about 66 and
+20 ps more than those paths, and gives the top 50 ps less than in release
+1.1. The crossings' bound of one ``clk`` period keeps data held for a
+handshake settled before the synchronised request, which takes at least one
+period, can enable its capture.
+
+Clock budget
+~~~~~~~~~~~~
+
+The grade keeps the clock structure of release 1.1: the trunk from the
+southwest corner, the H-tree to four column taps, the slices' own trees,
+and the top flops balanced to the slices' timing views. Insertion is at most
+600 ps, skew at most 80 ps in a slice and 100 ps across the hierarchy, as
+before. At 0.833 ns these are 72% and 10 to 12% of the period. The 5% derate
+on an insertion of about 480 ps costs each port path about 24 ps on each
+side, because port budgets count from the mean arrival at the registers and
+no common path is credited there. Registers on port paths must stand within
+5% of the period (41.7 ps) of their own mean, which rules out useful skew
+of more than that at any port register (runs ``grade-skew-1`` and
+``grade-skew-2`` in ``runs/grade_closure.rst``).
+
+SLVT budget
+~~~~~~~~~~~
+
+The limit is 25% of the cells at each level, and it serves the standby
+budget. Release 1.1 keeps SLVT to its clock buffers, 0.98% of the slice's
+cells and 4.36% of the top's. The grade lets synthesis map to SLVT where a
+path needs it and lets setup repair swap a cell to SLVT. The plan is at most
+15% at each level, which leaves 10 points under the cap for an ECO.
+
+===========================  ==========  ====  =====  ===========
+Leakage (uW), final netlist  SLVT share  TT    SS     25% cap, TT
+===========================  ==========  ====  =====  ===========
+slice, release 1.1           0.98%       20.8  158.9  ---
+slice, grade                 12.2%       42.5  290.9  about 67
+top, release 1.1             4.36%       55.1  361.3  ---
+top, grade                   11.2%       68.7  442.7  about 96
+chip, release 1.1            ---         221   1,632  ---
+chip, grade (8 slices)       ---         409   2,770  about 632
+===========================  ==========  ====  =====  ===========
+
+The figures are ``scripts/leakage.py`` on the final netlists of runs
+``release-11`` and ``grade-rtl-6``, with each cell's leakage the mean of its
+Liberty states and the SRAMs left out. An SLVT data cell leaks about 5.7 nW
+at TT in the slice and 6.7 nW at the top, against under 0.1 nW for an RVT
+cell, and the large SLVT clock buffers leak 14 uW in each slice and 50 uW at
+the top. The cap column adds SLVT data cells at those rates up to 25%.
+
+Distributor at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The distributor's ``ready`` followed ``s_axis_tvalid`` through the take,
+the credit arithmetic and the frame state, 13 cells after the input
+buffer, and missed by 44 ps once routed with the port register beside its
+pin (run ``grade-place-2``). The grade's RTL patch
+(``grade/rdh_1200_rtl.patch``) computes the next credits, frames in flight,
+frame state and ready for no take, a take and a take of the last beat from
+registers alone, and ``s_axis_tvalid`` and ``s_axis_tlast`` select the case
+in front of the flops. The function is unchanged at every register and
+output: ``make proof-ingress-1200`` proves the patched distributor equal to
+revision 2's, and rejects two wrong copies. Latency stays at 21 cycles
+against the 26 of the requirements.

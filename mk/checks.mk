@@ -91,3 +91,45 @@ proof-default-row-bad:
 	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/default_row_bad.log
 	@grep -m 1 'failed assertion default_row_proof.u_core.* at default_row_core.sv' $(PROOF_DIR)/default_row_bad.log
 	@echo "proof-default-row-bad: slice 7 loads the default row, and the proof says so"
+
+# the grade's distributor proved equal to revision 2's, and the same proof on
+# two copies it must reject: one whose last beat selects the case of a beat
+# that is not the last, and one whose take case reads ready without the
+# reset terms of s_axis_tready
+INGRESS_PROOF := $(PROOF_DIR)/ingress_1200
+INGRESS_BAD := tests/cases/ingress_1200_bad
+
+# usage: $(call ingress_proof,folder,gate source)
+define ingress_proof
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp models/ICGx1_ASAP7_75t_R.sv $(1)/icg.sv
+	@cp rtl/rdh_clock_gate.sv $(1)/clock_gate.sv
+	@cp rtl/rdh_ingress.sv $(1)/gold.sv
+	@sed 's/^module rdh_ingress (/module rdh_ingress_1200 (/' $(2) > $(1)/gate.sv
+	@grep -q '^module rdh_ingress_1200 (' $(1)/gate.sv
+endef
+
+# usage: $(call ingress_reject,patch,signal that must be unproven)
+define ingress_reject
+	$(call ingress_proof,$(INGRESS_PROOF)_$(1),$(GRADE_SOURCES)/rtl/rdh_ingress.sv)
+	patch -s --fuzz=0 $(INGRESS_PROOF)_$(1)/gate.sv < $(INGRESS_BAD)/$(1).patch
+	! { cd $(INGRESS_PROOF)_$(1) && yosys -q -l proof.log $(abspath formal/ingress_1200.ys) > /dev/null 2>&1; }
+	@grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(INGRESS_PROOF)_$(1)/proof.log
+	@grep -m 1 'Unproven $$equiv .* \\$(2)_gold \\$(2)_gate' $(INGRESS_PROOF)_$(1)/proof.log
+endef
+
+.PHONY: proof-ingress-1200 proof-ingress-1200-bad
+
+proof-ingress-1200: $(GRADE_RTL)
+	$(call ingress_proof,$(INGRESS_PROOF),$(GRADE_SOURCES)/rtl/rdh_ingress.sv)
+	cd $(INGRESS_PROOF) && yosys -q -l proof.log $(abspath formal/ingress_1200.ys) > /dev/null 2>&1 \
+	  || { tail -5 $(INGRESS_PROOF)/proof.log; exit 1; }
+	@grep -q 'Equivalence successfully proven!' $(INGRESS_PROOF)/proof.log
+	@grep -h 'are proven and 0 are unproven' $(INGRESS_PROOF)/proof.log
+	@echo "proof-ingress-1200: the grade's distributor equals revision 2's"
+
+proof-ingress-1200-bad: $(GRADE_RTL)
+	$(call ingress_reject,last_beat_case,ready)
+	$(call ingress_reject,take_without_reset,ready)
+	@echo "proof-ingress-1200-bad: both wrong copies were rejected"

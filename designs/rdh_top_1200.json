@@ -1,0 +1,103 @@
+{
+ "top": "rdh_top",
+ "files": [
+  "build/rdh_top_1200/src/rtl/rdh_candidate_list.sv",
+  "build/rdh_top_1200/src/rtl/rdh_clock_gate.sv",
+  "build/rdh_top_1200/src/rtl/rdh_cluster_suppressor.sv",
+  "build/rdh_top_1200/src/rtl/rdh_config_cdc.sv",
+  "build/rdh_top_1200/src/rtl/rdh_ingress.sv",
+  "build/rdh_top_1200/src/rtl/rdh_merger.sv",
+  "build/rdh_top_1200/src/rtl/rdh_merger_credit.sv",
+  "build/rdh_top_1200/src/rtl/rdh_merger_judge.sv",
+  "build/rdh_top_1200/src/rtl/rdh_merger_queue.sv",
+  "build/rdh_top_1200/src/rtl/rdh_peak_decoder.sv",
+  "build/rdh_top_1200/src/rtl/rdh_regfile.sv",
+  "build/rdh_top_1200/src/rtl/rdh_residue_matcher.sv",
+  "build/rdh_top_1200/src/rtl/rdh_slab.sv",
+  "build/rdh_top_1200/src/rtl/rdh_slice.sv",
+  "build/rdh_top_1200/src/rtl/rdh_slice_egress.sv",
+  "build/rdh_top_1200/src/rtl/rdh_slice_head.sv",
+  "build/rdh_top_1200/src/rtl/rdh_slice_ingress.sv",
+  "build/rdh_top_1200/src/rtl/rdh_spine_stage.sv",
+  "build/rdh_top_1200/src/rtl/rdh_sram_list.sv",
+  "build/rdh_top_1200/src/rtl/rdh_sram_slab.sv",
+  "build/rdh_top_1200/src/rtl/rdh_status_cdc.sv",
+  "build/rdh_top_1200/src/rtl/rdh_stitcher.sv",
+  "build/rdh_top_1200/src/rtl/rdh_sync.sv",
+  "build/rdh_top_1200/src/rtl/rdh_top.sv",
+  "build/rdh_top_1200/src/rtl/rdh_top_reset.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.833,
+   "target_ns": 0.833
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "rdh_top_tb",
+  "files": [
+   "build/rdh_top_1200/src/tb/rdh_model_pkg.sv",
+   "build/rdh_top_1200/src/tb/rdh_tb_stimulus_pkg.sv",
+   "build/rdh_top_1200/src/tb/rdh_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 20,
+  "plusargs": [
+   "+test=frames",
+   "+test=dense",
+   "+test=latency",
+   "+test=edges",
+   "+test=commit",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=errors",
+   "+test=backpressure",
+   "+test=workload",
+   "+test=ahb",
+   "+test=saturation"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/interface.rst",
+ "model": "build/rdh_top_1200/src/tb/rdh_model_pkg.sv",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram_256x64",
+  "rdh_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/rdh_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

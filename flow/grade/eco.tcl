@@ -1,0 +1,114 @@
+# the grade's ECO stage on a routed level
+# The level's eco.tcl sets top_layer and fillers and has read the routed
+# database with both corners. Parasitics are extracted from the routed wires
+# and read for each corner. Where setup at the slow corner or hold at the fast
+# one misses its margin, timing repair mends it on the routed database: the
+# fillers are removed, the cells that change or are added are placed, the
+# wires of every net whose pins changed are rebuilt by incremental global and
+# detailed routing, and the rows are filled again. A level that meets both
+# margins passes through unchanged.
+set build $::env(FLOW_BUILD)
+set block [ord::get_db_block]
+
+proc eco_parasitics {} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_1_eco.input.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_1_eco.input.spef
+  }
+}
+
+# each net's pins as cell, master and place, to find the nets that repair touched
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc eco_slacks {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps" $label $setup $hold]
+  return [list $setup $hold]
+}
+
+# parasitics come first, so that the port budgets' reference register is
+# chosen on the routed clock tree, as sign-off chooses it
+source $platform/setRC.tcl
+if {[llength [info procs set_upper_layer_rc]]} { set_upper_layer_rc }
+eco_parasitics
+read_constraints 1
+# the top's M8 and M9 get the extraction rules' resistance
+if {[llength [info procs set_upper_layer_rc]]} { set_upper_layer_rc }
+set_propagated_clock [all_clocks]
+lassign [eco_slacks before] setup_before hold_before
+
+set changed {}
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+  puts "eco: both margins met, nothing to repair"
+} else {
+  remove_fillers
+  global_route -start_incremental
+  set pins_before [eco_net_pins]
+  set cells_before [llength [$block getInsts]]
+  if {$setup_before < $eco_setup_margin} {
+    allow_slvt 1
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    allow_slvt 0
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # hold misses that repair leaves (RSZ-0064), such as m_axis_tready into the
+  # merger's port registers, get one SLVT buffer at the register's data pin
+  # where the register's own setup slack pays for it
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} continue
+    set hold [get_property $path_end slack]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    if {$setup < $eco_hold_margin - $hold + 15.0} continue
+    incr mended
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+  }
+  puts "eco: $mended hold misses mended at their data pins"
+  detailed_placement
+  check_placement
+  set pins_after [eco_net_pins]
+  dict for {name list} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} { lappend changed $name }
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $changed] nets rerouted"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    -output_drc $build/6_1_eco.drc.rpt -droute_time_limit 3000
+  check_antennas -report_file $build/6_1_eco.antenna.rpt
+  filler_placement $fillers
+  global_connect
+  check_placement
+  eco_parasitics
+  eco_slacks after
+}
+
+set stream [open $build/6_1_eco.changes.rpt w]
+puts $stream "nets rerouted [llength $changed]"
+foreach name $changed { puts $stream $name }
+close $stream
+slvt_share
+save_stage 6_1_eco
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build/6_1_eco.v
+report_cell_kinds $build/6_1_eco.cells.rpt
