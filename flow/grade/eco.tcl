@@ -67,7 +67,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  # hold misses that repair leaves (RSZ-0064), such as m_axis_tready into the
+  # hold misses that repair leaves, such as m_axis_tready into the
   # merger's port registers, get one SLVT buffer at the register's data pin
   # where the register's own setup slack pays for it
   set mended 0
