@@ -2,6 +2,9 @@ EQUIV_TOP_DIR ?= $(TOP)/equivalence
 EQUIV_TOP_NETLIST ?= $(TOP)/1_synth.v
 EQUIV_TOP_STAGES ?= $(TOP)/synth/stages
 EQUIV_TOP_BAD ?= $(TOP)/equivalence_bad
+# the grade proves its own netlist against its own RTL with its libraries
+EQUIV_TOP_RTL ?= $(TOP_RTL)
+EQUIV_TOP_LIBS ?= $(CELL_LIBS)
 
 .PHONY: equivalence-top equivalence-top-bad
 
@@ -10,9 +13,9 @@ EQUIV_TOP_BAD ?= $(TOP)/equivalence_bad
 # register, which covers the trailer sums in u_merger.select_data that the RTL
 # comparison leaves to random runs.
 equivalence-top: $(EQUIV_TOP_NETLIST) tools/hooks/eqcheck_top.sh
-	THREADS=$(THREADS) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" CELL_LIBS="$(CELL_LIBS)" \
+	THREADS=$(THREADS) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" CELL_LIBS="$(EQUIV_TOP_LIBS)" \
 	tools/hooks/eqcheck_top.sh $(abspath $(EQUIV_TOP_DIR)) $(abspath $(EQUIV_TOP_NETLIST)) \
-	  $(abspath $(EQUIV_TOP_STAGES)) "$(TOP_RTL)"
+	  $(abspath $(EQUIV_TOP_STAGES)) "$(EQUIV_TOP_RTL)"
 
 # the same proof on a netlist with an inverter of the order sum's adder tree
 # turned into a buffer; it must end not equivalent and point at that cell.

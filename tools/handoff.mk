@@ -3,7 +3,7 @@
 # one session: level, script, log name, further settings
 define handoff_session
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/$(1)
-	HANDOFF_DESIGN=$(1) HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	HANDOFF_DESIGN=$(1) HANDOFF_FLOW=$(HANDOFF_FLOW_$(1)) HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1) \
 	SLICE_BUILD=$(HANDOFF)/rdh_slice SDC_FILE=constraints/$(1).sdc $(4) \
 	$(PNR) flow/handoff/$(2).tcl > $(HANDOFF)/logs/$(3).log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(HANDOFF)/logs/$(3).log | head -20; tail -5 $(HANDOFF)/logs/$(3).log; exit 1; }
