@@ -4,6 +4,7 @@ CHECKS_CASES := tests/cases
 # is streamed out
 CHECK_SLICE_DEF ?= $(firstword $(wildcard $(SLICE)/6_1_eco.def) $(SLICE)/6_final.def)
 CHECK_TOP_DEF ?= $(TOP)/6_final.def
+CHECK_SLICE_LEF ?= $(SLICE)/rdh_slice.lef
 CHECK_SLICE_REPORT ?= $(BUILD)/signoff/rdh_slice
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/rdh_top
 CHECK_WORKLOAD_LOG ?= $(BENCH_DIR)/logs/workload.log
@@ -17,7 +18,7 @@ check-layout-slice:
 
 check-layout-top:
 	python3 scripts/check_layout.py --level top --def $(CHECK_TOP_DEF) \
-	  --lef $(SLICE)/rdh_slice.lef --slice-def $(CHECK_SLICE_DEF)
+	  --lef $(CHECK_SLICE_LEF) --slice-def $(CHECK_SLICE_DEF)
 
 check-layout-bad:
 	python3 scripts/check_layout.py --level slice --def $(CHECKS_CASES)/layout_good_slice/rdh_slice.def

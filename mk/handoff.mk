@@ -6,8 +6,12 @@ HANDOFF_SLICE_BUILD ?= $(SLICE)
 HANDOFF_TOP_BUILD ?= $(TOP)
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/rdh_slice
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rdh_top
-HANDOFF_DATABASE_rdh_slice := $(HANDOFF_SLICE_BUILD)/6_1_eco.odb
-HANDOFF_DATABASE_rdh_top := $(HANDOFF_TOP_BUILD)/6_final.odb
+HANDOFF_TOP_STAGE ?= 6_final
+HANDOFF_DATABASE_rdh_slice = $(HANDOFF_SLICE_BUILD)/6_1_eco.odb
+HANDOFF_DATABASE_rdh_top = $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb
+HANDOFF_FLOW_rdh_slice ?= rdh_slice
+HANDOFF_FLOW_rdh_top ?= rdh_top
+HANDOFF_SLICE_CONFIG ?= signoff/rdh_slice.toml
 HANDOFF_SIGNOFF_rdh_slice := $(HANDOFF_SLICE_SIGNOFF)
 HANDOFF_SIGNOFF_rdh_top := $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_TOP_CONFIG ?= signoff/rdh_top.toml
@@ -23,14 +27,21 @@ HANDOFF_TOLERANCE_PS ?= 2
 
 # every file is written afresh, in this order, since the top's views read the
 # slice's hand-off views; release 1.1's top is the ECO's, in its own folder
-# beside the same slice views
+# beside the same slice views, and release 1.2's levels have a folder of their
+# own, written at the grade's period by the grade's layout setup
 HANDOFF_ECO1 = HANDOFF=$(HANDOFF)/eco1 HANDOFF_TOP_BUILD=$(ECO1) HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/rdh_top_eco1 \
   HANDOFF_TOP_CONFIG=signoff/rdh_top_eco1.toml
+HANDOFF_GRADE = HANDOFF=$(HANDOFF)/grade1200 CORE_PERIOD=$(GRADE_PERIOD) \
+  HANDOFF_SLICE_BUILD=$(GRADE_SLICE) HANDOFF_TOP_BUILD=$(GRADE_TOP) HANDOFF_TOP_STAGE=6_1_eco \
+  HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/rdh_slice_1200 HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/rdh_top_1200 \
+  HANDOFF_SLICE_CONFIG=signoff/rdh_slice_1200.toml HANDOFF_TOP_CONFIG=signoff/rdh_top_1200.toml \
+  HANDOFF_FLOW_rdh_slice=rdh_slice_1200 HANDOFF_FLOW_rdh_top=rdh_top_1200
 
 handoff:
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-level-set
 	$(MAKE) --no-print-directory handoff-level-set $(HANDOFF_ECO1)
+	$(MAKE) --no-print-directory handoff-level-set $(HANDOFF_GRADE)
 
 handoff-level-set:
 	$(MAKE) --no-print-directory handoff-files
@@ -47,8 +58,8 @@ handoff-files:
 	cp $(HANDOFF_SLICE_BUILD)/6_1_eco.v $(HANDOFF)/rdh_slice/rdh_slice.v
 	cp $(HANDOFF_SLICE_BUILD)/rdh_slice.lef $(HANDOFF_SLICE_BUILD)/rdh_slice_SS.lib \
 	  $(HANDOFF_SLICE_BUILD)/rdh_slice_TT.lib $(HANDOFF_SLICE_BUILD)/rdh_slice_FF.lib $(HANDOFF)/rdh_slice/
-	cp $(HANDOFF_TOP_BUILD)/6_final.gds $(HANDOFF)/rdh_top/rdh_top.gds
-	cp $(HANDOFF_TOP_BUILD)/6_final.v $(HANDOFF)/rdh_top/rdh_top.v
+	cp $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).gds $(HANDOFF)/rdh_top/rdh_top.gds
+	cp $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).v $(HANDOFF)/rdh_top/rdh_top.v
 	for level in $(HANDOFF_LEVELS); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    signoff=$(HANDOFF_SLICE_SIGNOFF); test $$level = rdh_top && signoff=$(HANDOFF_TOP_SIGNOFF); \
@@ -60,7 +71,7 @@ handoff-files:
 # window it was counted over
 handoff-activity:
 	@mkdir -p $(HANDOFF)/rdh_slice/activity $(HANDOFF)/rdh_top/activity
-	python3 scripts/handoff.py activity --config signoff/rdh_slice.toml --report $(HANDOFF_SLICE_SIGNOFF) \
+	python3 scripts/handoff.py activity --config $(HANDOFF_SLICE_CONFIG) --report $(HANDOFF_SLICE_SIGNOFF) \
 	  --out $(HANDOFF)/rdh_slice/activity
 	python3 scripts/handoff.py activity --config $(HANDOFF_TOP_CONFIG) --report $(HANDOFF_TOP_SIGNOFF) \
 	  --out $(HANDOFF)/rdh_top/activity
@@ -73,7 +84,7 @@ handoff-ir:
 	cp signoff/rdh_top.bumps.toml $(HANDOFF)/rdh_top/ir/
 
 handoff-sums:
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -path './logs/*' ! -path './readback/*' ! -path './eco1/*' \
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -path './logs/*' ! -path './readback/*' ! -path './eco1/*' ! -path './grade1200/*' \
 	  | sort | xargs sha256sum > SHA256SUMS
 	@wc -l < $(HANDOFF)/SHA256SUMS | xargs echo "handoff: files"
 
@@ -82,6 +93,7 @@ handoff-sums:
 # one corner a session against the sign-off run's figures
 handoff-readback: handoff-readback-place handoff-readback-timing
 	$(MAKE) --no-print-directory handoff-readback-place handoff-readback-timing $(HANDOFF_ECO1)
+	$(MAKE) --no-print-directory handoff-readback-place handoff-readback-timing $(HANDOFF_GRADE)
 
 handoff-readback-timing: $(HANDOFF_MODES:%=handoff-readback-timing-%)
 

@@ -56,6 +56,13 @@ top_job=$!
 make --no-print-directory eco1-sources > build/ci/eco1_sources.log 2>&1
 signoff_step build/ci/eco1_function.log signoff/rdh_top_eco1.toml --only lock,design,bench,coverage --out build/ci/eco1_function > /dev/null &
 eco1_job=$!
+# the 1.2 GHz grade reads the revision 2 copies with its own patch; its
+# coverage and mutants run in make signoff
+make --no-print-directory grade-sources > build/ci/grade_sources.log 2>&1
+signoff_step build/ci/grade_slice_function.log signoff/rdh_slice_1200.toml --only lock,design,bench --out build/ci/grade_slice_function > /dev/null &
+grade_slice_job=$!
+signoff_step build/ci/grade_top_function.log signoff/rdh_top_1200.toml --only lock,design,bench --out build/ci/grade_top_function > /dev/null &
+grade_top_job=$!
 
 # layout of the slice and the top's netlist
 step "slice flow to placement" make ci-flow
@@ -70,6 +77,9 @@ step "revision 2 bench rejects the released RTL" make eco1-bench-bad
 step "proof that slice 6 never loads the default row, and slice 7 rejected" make proof-default-row proof-default-row-bad
 step "layout, drop and access checks reject bad inputs" make check-layout-bad check-ir-bad check-access-bad
 step "sign-off summary and hand-off scripts reject bad inputs" make signoff-summary-bad handoff-bad
+step "proof that the grade's distributor equals revision 2's, and a wrong select rejected" make proof-ingress-1200 proof-ingress-1200-bad
+step "grade slice synthesis" make grade-slice-synth
+step "grade slice early sign-off" signoff_step build/ci/grade_slice_early.log signoff/rdh_slice_1200.toml --early build/rdh_slice_1200/1_synth.v --out build/ci/grade_slice_early
 step "top synthesis" make top-synth
 step "top equivalence, and a changed netlist rejected" make equivalence-top equivalence-top-bad
 step "top early sign-off" signoff_step build/ci/top_early.log signoff/rdh_top.toml --early build/rdh_top/1_synth.v --out build/ci/top_early
@@ -89,6 +99,17 @@ status=$?
 echo "=== ECO 1 function"
 cat build/ci/eco1_function.log
 record "ECO 1 function" $status $((SECONDS - start))
+
+wait $grade_slice_job
+status=$?
+echo "=== grade slice function"
+cat build/ci/grade_slice_function.log
+record "grade slice function" $status $((SECONDS - start))
+wait $grade_top_job
+status=$?
+echo "=== grade top function"
+cat build/ci/grade_top_function.log
+record "grade top function" $status $((SECONDS - start))
 
 echo
 for name in "${failures[@]}"; do

@@ -9,7 +9,10 @@ import sys
 
 STEPS = ("slice-layout", "top-layout", "eco1-layout", "signoff-slice", "signoff-top", "signoff-eco1",
          "flat", "flat-eco1", "four-state", "four-state-eco1", "scan-shift", "scan-shift-eco1",
-         "layout-slice", "layout-top", "layout-eco1", "ir-slice", "ir-top", "ir-eco1", "access", "equivalence-top")
+         "layout-slice", "layout-top", "layout-eco1", "ir-slice", "ir-top", "ir-eco1", "access", "equivalence-top",
+         "grade-slice-layout", "grade-top-layout", "signoff-slice-1200", "signoff-top-1200", "flat-1200",
+         "four-state-1200", "scan-shift-1200", "layout-slice-1200", "layout-top-1200", "ir-slice-1200", "ir-top-1200",
+         "equivalence-top-1200")
 FLAT_SESSIONS = ("func_ss", "func_ff", "shift_ss", "shift_ff")
 SCAN_CHAINS = {"slice": 4, "top": 35}
 
@@ -146,7 +149,7 @@ def scan_shift(step, log, _):
 def layout_check(step, log, _):
     slvt = float(figure(log, r"^slvt_share_pct (\S+)", "SLVT share").group(1))
     parts = [f"SLVT {slvt:.2f}%"]
-    if step == "layout-slice":
+    if step in ("layout-slice", "layout-slice-1200"):
         utilisation = float(figure(log, r"^utilisation_pct (\S+)", "utilisation").group(1))
         parts.append(f"utilisation {utilisation:.2f}%")
     else:
@@ -181,9 +184,13 @@ def main():
     parser.add_argument("--slice-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--eco1-signoff", required=True)
+    parser.add_argument("--slice1200-signoff", required=True)
+    parser.add_argument("--top1200-signoff", required=True)
     parser.add_argument("--slice-gds", required=True)
     parser.add_argument("--top-gds", required=True)
     parser.add_argument("--eco1-gds", required=True)
+    parser.add_argument("--slice1200-gds", required=True)
+    parser.add_argument("--top1200-gds", required=True)
     parser.add_argument("--out", help="summary file")
     parser.add_argument("--expect-failure", choices=("figures", "read"),
                         help="exit 0 only when an item failed, or when a report or figure could not be read")
@@ -206,7 +213,15 @@ def main():
         "layout-eco1": (layout_check, None),
         "ir-slice": (ir_check, None), "ir-top": (ir_check, None), "ir-eco1": (ir_check, None),
         "access": (access, None), "equivalence-top": (equivalence, None),
+        "grade-slice-layout": (layout, arguments.slice1200_gds), "grade-top-layout": (layout, arguments.top1200_gds),
+        "signoff-slice-1200": (signoff, (arguments.slice1200_signoff, "rdh_slice-1200")),
+        "signoff-top-1200": (signoff, (arguments.top1200_signoff, "rdh_top-1200")),
+        "flat-1200": (flat, None), "four-state-1200": (four_state, None), "scan-shift-1200": (scan_shift, None),
+        "layout-slice-1200": (layout_check, None), "layout-top-1200": (layout_check, None),
+        "ir-slice-1200": (ir_check, None), "ir-top-1200": (ir_check, None),
+        "equivalence-top-1200": (equivalence, None),
     }
+    width = max(len(step) for step in STEPS)
     lines = []
     failed = []
     unread = []
@@ -224,7 +239,7 @@ def main():
             unread.append(step)
         if verdict != "pass":
             failed.append(step)
-        lines.append(f"{step:15s} {verdict:5s} {text}")
+        lines.append(f"{step:{width}s} {verdict:5s} {text}")
     lines.append(f"items: {len(STEPS) - len(failed)} of {len(STEPS)} passed")
     print("\n".join(lines))
     if arguments.out:

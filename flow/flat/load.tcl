@@ -51,7 +51,8 @@ set sdc [input_file FLAT_SDC $repository/constraints/rdh_top.sdc]
 # cell views of the corner
 # the srams ship a typical view only, which stands in at every corner
 set libraries {}
-foreach vt {LVT RVT} {
+# SLVT data cells serve the 1.2 GHz grade
+foreach vt {LVT RVT SLVT} {
   lappend libraries \
     asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
     asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
@@ -59,7 +60,7 @@ foreach vt {LVT RVT} {
     asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
     asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
-lappend libraries asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz fakeram7_64x256.lib fakeram_256x64.lib
+lappend libraries fakeram7_64x256.lib fakeram_256x64.lib
 # the kit's views hold timing groups on a few output pins, which are skipped
 suppress_msg 1212
 foreach library $libraries {

@@ -3,7 +3,8 @@
 # budgets count from the register with the mean arrival on the extracted tree
 set design $::env(HANDOFF_DESIGN)
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/$design/setup.tcl
+# the level's own layout setup, which for the 1.2 GHz grade reads its SLVT cells
+source $flow_dir/$::env(HANDOFF_FLOW)/setup.tcl
 
 read_db $::env(HANDOFF_DATABASE)
 read_spef $::env(HANDOFF_SPEF)
