@@ -1,12 +1,15 @@
 # the grade's ECO stage on a routed level
-# The level's eco.tcl sets top_layer and fillers and has read the routed
-# database with both corners. Parasitics are extracted from the routed wires
+# The level's eco.tcl sets top_layer, fillers and eco_markers and has read the
+# routed database with both corners. Parasitics are extracted from the routed wires
 # and read for each corner. Where setup at the slow corner or hold at the fast
 # one misses its margin, timing repair mends it on the routed database: the
 # fillers are removed, the cells that change or are added are placed, the
 # wires of every net whose pins changed are rebuilt by incremental global and
-# detailed routing, and the rows are filled again. A level that meets both
-# margins passes through unchanged.
+# detailed routing, and the rows are filled again. Each point of eco_markers
+# is a deck marker (V0.M1.AUX.3) over a cell whose M1 access the router drew
+# with a V0 narrower than its M1; that cell is mirrored in its row, so that
+# each of its nets gets new access. A level that meets both margins and has
+# no marker passes through unchanged.
 set build $::env(FLOW_BUILD)
 set block [ord::get_db_block]
 
@@ -27,7 +30,8 @@ proc eco_net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [[$iterm getMTerm] getName]]
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -53,19 +57,40 @@ set_propagated_clock [all_clocks]
 lassign [eco_slacks before] setup_before hold_before
 
 set changed {}
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
-  puts "eco: both margins met, nothing to repair"
+set dbu [$block getDbUnitsPerMicron]
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $eco_markers]} {
+  puts "eco: both margins met and no marker, nothing to change"
 } else {
   remove_fillers
   global_route -start_incremental
   set pins_before [eco_net_pins]
   set cells_before [llength [$block getInsts]]
+
+  # cells under deck markers
+  foreach {marker_x marker_y} $eco_markers {
+    set x [expr {round($marker_x * $dbu)}]
+    set y [expr {round($marker_y * $dbu)}]
+    set marked {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isCore] && [$box xMin] < $x && $x < [$box xMax] && [$box yMin] < $y && $y < [$box yMax]} {
+        lappend marked $inst
+      }
+    }
+    if {[llength $marked] != 1} { error "eco: [llength $marked] cells under the marker at ($marker_x, $marker_y)" }
+    set inst [lindex $marked 0]
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    puts "eco: [$inst getName] under the marker at ($marker_x, $marker_y) mirrored"
+  }
+
   if {$setup_before < $eco_setup_margin} {
     allow_slvt 1
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     allow_slvt 0
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {$hold_before < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 
   # hold misses that repair leaves, such as m_axis_tready into the
   # merger's port registers, get one SLVT buffer at the register's data pin

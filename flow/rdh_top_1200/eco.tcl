@@ -7,6 +7,8 @@ read_db $build/6_final.odb
 # the margin that the grade aims at
 set eco_setup_margin 5
 set eco_hold_margin 3
+# deck markers (V0.M1.AUX.3) in the top
+set eco_markers {}
 set top_layer M7
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
