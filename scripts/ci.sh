@@ -77,7 +77,7 @@ step "revision 2 bench rejects the released RTL" make eco1-bench-bad
 step "proof that slice 6 never loads the default row, and slice 7 rejected" make proof-default-row proof-default-row-bad
 step "layout, drop and access checks reject bad inputs" make check-layout-bad check-ir-bad check-access-bad
 step "sign-off summary and hand-off scripts reject bad inputs" make signoff-summary-bad handoff-bad
-step "proof that the grade's distributor equals revision 2's, and a wrong select rejected" make proof-ingress-1200 proof-ingress-1200-bad
+step "proof that the grade's distributor equals revision 2's, and two wrong copies rejected" make proof-ingress-1200 proof-ingress-1200-bad
 step "grade slice synthesis" make grade-slice-synth
 step "grade slice early sign-off" signoff_step build/ci/grade_slice_early.log signoff/rdh_slice_1200.toml --early build/rdh_slice_1200/1_synth.v --out build/ci/grade_slice_early
 step "top synthesis" make top-synth

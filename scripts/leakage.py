@@ -45,7 +45,6 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--corner', required=True, choices=['SS', 'TT', 'FF'])
     parser.add_argument('--lib-dir', default=os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms/asap7/lib/NLDM'))
-    parser.add_argument('--skip', nargs='*', default=['fakeram7_64x256', 'fakeram_256x64', 'rdh_slice'])
     args = parser.parse_args()
 
     leakage = {}
@@ -60,8 +59,6 @@ def main():
             match = re.match(r'\s*(\w+)\s+[\\\w]', line)
             if match and match.group(1).endswith(('_ASAP7_75t_L', '_ASAP7_75t_R', '_ASAP7_75t_SL')):
                 counts[match.group(1)] += 1
-            elif match and match.group(1) in args.skip:
-                continue
     if not counts:
         sys.exit(f'leakage: no kit cells in {args.netlist}')
     by_flavour = collections.defaultdict(float)
