@@ -181,3 +181,77 @@ requirements.
        stitcher window, dropped or not. Both rules then depend only on input
        order.
      - ``edges`` (bins 63, 64, 66 and the same case inside one slice)
+
+Release 1.2 distributor
+-----------------------
+
+The grade's patch to the distributor (the plan, section Release 1.2 speed
+grade) was reviewed once, by reading it case by case, by rerunning and
+extending its equivalence proof with eight wrong copies, by running the bench
+with the patch at 0.833 ns, and by switching in ten mutants of the new code
+one at a time. The rows give what was found and where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - GR-1
+     - Two mutants of the first form survive the whole bench: the
+       ``s_axis_tready`` term held at 1 in the take case of the occupancy or
+       of the frame state. Each changes ``s_axis_tready`` only while credits
+       run short, which no run checks cycle by cycle.
+     - serious
+     - The second form takes the case's take from one term that feeds the
+       credits, frames and frame state too. The bench is locked and gains no
+       check of ``s_axis_tready`` under credit backpressure; this weakness
+       stands.
+     - sign-off mutants of ``rdh_top-1200``
+   * - GR-2
+     - The proof treats values as 0 or 1 and gated flops as plain flops, and
+       its one wrong copy tested a single select.
+     - minor
+     - A second wrong copy takes the case from ``ready`` without the reset
+       terms of ``s_axis_tready``; both must be rejected.
+     - ``make proof-ingress-1200-bad``
+   * - GR-3
+     - With ``s_axis_tvalid`` or ``s_axis_tlast`` unknown while ready is high,
+       the patched ``ready`` is unknown less often than revision 2's.
+     - note
+     - None: the bench drives both from 0, never unknown.
+     - four-state run of the grade
+   * - GR-4
+     - ``s_axis_tvalid`` still reaches about 364 flop bits through the take,
+       among them the spine data and three clock-gate enables.
+     - minor
+     - Timed on the routed top: the worst of them has 16.6 ps to spare.
+     - run ``grade-final``
+   * - GR-5
+     - The first form described the frame state twice, once for the flops
+       and once for ready.
+     - minor
+     - The second form selects every next state from one set of case arrays.
+     - ``make proof-ingress-1200``
+   * - GR-6
+     - Style: a long comment, a suffix that is not a word, index arithmetic
+       for three named cases.
+     - minor
+     - Named cases ``NO_TAKE``, ``TAKE`` and ``TAKE_LAST``, arrays named
+       ``case_*``, one short comment.
+     - ---
+   * - GR-7
+     - The plan had no section for the grade, and the bench's stall check
+       patches lines that the grade removes.
+     - minor
+     - The plan's section Release 1.2 speed grade. The stall check stays a
+       check of the release 1.1 distributor and has no grade twin.
+     - ---
+   * - GR-8
+     - The distributor grows by about 12% in generic cells.
+     - note
+     - None: a small share of the top.
+     - ---

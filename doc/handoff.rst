@@ -13,11 +13,13 @@ be written again from a checkout, its flow and its two sign-off runs.
 Release 1.1 carries revision 2 of the interface, made as a functional ECO on
 the routed top of release 1.0.1 (``build/rdh_top_eco1``). ``make handoff``
 writes its hand-off into ``build/handoff/eco1/``, described in section The
-ECO top of release 1.1, beside that of release 1.0.1.
+ECO top of release 1.1, beside that of release 1.0.1. Release 1.2, the
+1.2 GHz grade of revision 2, goes into ``build/handoff/grade1200/`` (section
+The 1.2 GHz grade of release 1.2).
 
 ``make handoff`` rebuilds nothing. It reads the last database of each level
-and the two sign-off folders, so ``make slice``, ``make top`` and both
-sign-off runs (or ``make signoff``) must come first. It stops at the first
+and the sign-off folders, so the layouts and the sign-off runs of every
+level (or ``make signoff``) must come first. It stops at the first
 step that fails.
 
 Making the hand-off
@@ -120,6 +122,31 @@ sign-off run. The ECO keeps the top's ports, pin shapes and outline, which
 sign-off's ``frozen`` check holds to release 1.0.1's routed top, and its
 abstract came out byte for byte that of release 1.0.1 in runs ``signoff-11``
 and ``release-11``.
+
+The 1.2 GHz grade of release 1.2
+--------------------------------
+
+``build/handoff/grade1200/`` holds the same files for ``rdh_slice-1200`` and
+``rdh_top-1200``, written by the same steps from the grade's databases
+(``build/rdh_slice_1200/6_1_eco`` and ``build/rdh_top_1200/6_1_eco``), its
+sign-off folders (``build/signoff/rdh_slice_1200`` and
+``build/signoff/rdh_top_1200``) and its configurations for the activity
+windows. The sessions read each level's grade setup, which adds the SLVT
+cells, with ``CORE_PERIOD`` at 833 ps:
+
+* ``rdh_slice/``: the grade slice's GDS, LEF abstract, Liberty views at SS,
+  TT and FF, gate netlist, SPEF of each corner, SDC of each mode at
+  0.833 ns, virus activity and drop reports.
+* ``rdh_top/``: the same for the grade top, whose design name stays
+  ``rdh_top``; its SDC gives ``clk`` a period of 0.833 ns.
+* ``SHA256SUMS`` over both folders.
+
+``make handoff-readback`` reads back the grade top against its own sign-off
+run too. The grade keeps the outlines, pin sides and bump plan of release
+1.1. The pins' places on those sides come from the grade's own placement at
+both levels (360 of the top's 426 pins and 265 of the slice's 274 stand
+elsewhere than in release 1.1), so the grade's abstracts are not
+interchangeable with release 1.1's.
 
 Virus activity
 --------------

@@ -10,7 +10,8 @@ because the top's views hold each slice as a block. Both levels are signed
 off (SIGNOFF PASS in run ``closure-signoff``, one ``make signoff`` of a
 clean checkout, for release 1.0; release 1.0.1 passed the release bars in
 run ``release-101`` with the same layouts and figures). Release 1.1 changes
-the top by a functional ECO, which is not signed off (section Release 1.1).
+the top by a functional ECO, which is not signed off (section Release 1.1),
+and release 1.2 is its 1.2 GHz grade (section Release 1.2).
 The open items are listed in section Deviations and open items below.
 
 Release 1.1
@@ -39,6 +40,31 @@ mutant 9, is equivalent in function mode by the project's own proof, and the
 item stands open (the project overview, section Status;
 ``runs/release_11.rst``). Its timing, drop and power equal release 1.0.1's
 within 1.0 ps, 0.01 mV and 2 uW (``runs/eco1.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.2 GHz grade of revision 2 (the interface
+specification, section Revisions), signed off as ``rdh_slice-1200`` and
+``rdh_top-1200`` and handed over in ``build/handoff/grade1200``. For the
+chip:
+
+* ``clk`` runs at 0.833 ns. ``hclk``, the scan shift clock and every port
+  budget in nanoseconds are those of release 1.1, and the latency in cycles
+  is unchanged (21 measured, 26 at most).
+* The outlines, the slice placement, the pin sides, the layers and the bump
+  plan of this document stand. The pins' places along each side come from
+  the grade's own placement and differ from release 1.1's, so the chip takes
+  them from the grade's abstract.
+* Insertion from the ``clk`` pin to every sink is 412 to 524 ps at SS, skew 90.3 ps across the hierarchy and
+  42.1 ps in a slice (run ``grade-checks``).
+* Power in the workload window at SS is 38.6 mW for the slice and 316.3 mW
+  for the top with its eight slices, and the worst static drop 0.59% in the
+  slice and 1.23% at the top, under the limits of 1.0% and 2.0% (runs
+  ``slice1200-signoff-3`` and ``top1200-signoff-4``).
+* Leakage grows with the SLVT share: about 409 uW for the chip at TT
+  against 221 uW in release 1.1, and 2.77 mW against 1.63 mW at SS (the
+  plan, section SLVT budget).
 
 Outline and floorplan
 ---------------------

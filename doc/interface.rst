@@ -457,7 +457,14 @@ carries. This document specifies revision 2.
 Revision  ID          Releases    Change
 ========  ==========  ==========  =========================================
 1         0x52444801  1.0, 1.0.1  first release
-2         0x52444802  1.1         trailer bit 67 (list errors), made as a
+2         0x52444802  1.1, 1.2    trailer bit 67 (list errors), made as a
                                   functional ECO on the routed top of
-                                  1.0.1, with the slices unchanged
+                                  1.0.1, with the slices unchanged; 1.2
+                                  is its 1.2 GHz grade, laid out afresh
 ========  ==========  ==========  =========================================
+
+Release 1.2 runs ``clk`` at 0.833 ns with the function of revision 2 and the
+same cycle counts: the latency bound stays at 26 cycles, and the bench's
+``latency`` run measures 21 cycles at 0.833 ns (run
+``slice1200-signoff-3``), as at 1.0 ns. The port budgets in nanoseconds are
+those of release 1.1.

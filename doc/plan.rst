@@ -400,7 +400,7 @@ side, because port budgets count from the mean arrival at the registers and
 no common path is credited there. Registers on port paths must stand within
 5% of the period (41.7 ps) of their own mean, which rules out useful skew
 of more than that at any port register (runs ``grade-skew-1`` and
-``grade-skew-2`` in ``runs/grade_closure.rst``).
+``grade-skew-2``).
 
 SLVT budget
 ~~~~~~~~~~~
@@ -423,7 +423,7 @@ chip, grade (8 slices)       ---         409   2,770  about 632
 ===========================  ==========  ====  =====  ===========
 
 The figures are ``scripts/leakage.py`` on the final netlists of runs
-``release-11`` and ``grade-rtl-6``, with each cell's leakage the mean of its
+``release-11`` and ``grade-final``, with each cell's leakage the mean of its
 Liberty states and the SRAMs left out. An SLVT data cell leaks about 5.7 nW
 at TT in the slice and 6.7 nW at the top, against under 0.1 nW for an RVT
 cell, and the large SLVT clock buffers leak 14 uW in each slice and 50 uW at

@@ -349,3 +349,63 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513 / 29,533
      - release_11.rst
+   * - grade-place-1
+     - grade slice / top
+     - placement at 0.833 ns with SLVT in synthesis
+     - +33.8 / -14.6
+     - 0 / -20.4
+     - +21.2 / +20.1
+     - ---
+     - not routed
+     - 31,001 / 26,430
+     - grade_placement.rst
+   * - slice1200-signoff-1, top1200-timing-1
+     - grade slice / top
+     - routed with the release 1.1 scripts copied; whole sign-off of the slice, timing of the top
+     - +28.4 / -52.9 (sign-off)
+     - 0 / 122 ends missing
+     - +3.3 / +8.8
+     - 0
+     - 0 / not checked
+     - 32,813 / ---
+     - grade_closure.rst
+   * - grade-place-2, grade-skew-1, grade-skew-2, top1200-timing-2
+     - grade top
+     - port-register regions; useful skew at five register groups
+     - -43.9, -10.0 (routed); +7.8 (sign-off)
+     - ---
+     - +3.8
+     - 0
+     - not checked
+     - ---
+     - grade_closure.rst
+   * - grade-rtl-1 to grade-rtl-5, top1200-timing-3
+     - grade top
+     - distributor patch; skew withdrawn; east region depth; output buffers; ECO stage order
+     - +2.7 (sign-off)
+     - 0
+     - -6.0 (SS)
+     - 0
+     - not checked
+     - ---
+     - grade_closure.rst
+   * - grade-rtl-6, top1200-timing-4, top1200-signoff-1
+     - grade top
+     - patch after review, ECO hold mending; whole sign-off
+     - +9.7 (sign-off)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - one V0.M1.AUX.3 marker in u_slice7
+     - 29,956
+     - grade_closure.rst
+   * - grade-final, slice1200-signoff-3, top1200-signoff-4, grade-checks, handoff-1200
+     - grade slice / top
+     - marker mended in the slice's ECO; whole sign-off of both levels with --record; own checks; hand-off and read-back
+     - +28.4 / +9.7 (sign-off); flat -4.0 (func SS)
+     - 0
+     - +13.7 / +1.6 (FF)
+     - 0
+     - 0
+     - 33,884 / 29,956
+     - grade_closure.rst

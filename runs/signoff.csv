@@ -21,6 +21,28 @@ rdh_slice,setup_slack_ns,0.052264
 rdh_slice,synth_cells,28629
 rdh_slice,timed_endpoints,37216
 rdh_slice,wire_length_um,256942
+rdh_slice-1200,bench_detection_rate_pct,100
+rdh_slice-1200,bench_idle_worst_cycles,2
+rdh_slice-1200,bench_latency_cycles,21
+rdh_slice-1200,bench_one_beat_frame_cycles,11.5
+rdh_slice-1200,bench_peak_rate_pct,100
+rdh_slice-1200,bench_slice_peak_rate_pct,100
+rdh_slice-1200,bench_slice_virus_end_ns,8144
+rdh_slice-1200,bench_slice_virus_start_ns,7958
+rdh_slice-1200,bench_top_virus_end_ns,6243
+rdh_slice-1200,bench_top_virus_start_ns,2182
+rdh_slice-1200,cell_area_um2,5762.54
+rdh_slice-1200,core_area_um2,19583.5
+rdh_slice-1200,die_area_um2,20220.8
+rdh_slice-1200,excepted_endpoints,0
+rdh_slice-1200,exceptions,2
+rdh_slice-1200,hold_slack_ns,0.013673
+rdh_slice-1200,period_ns,0.833
+rdh_slice-1200,power_mw,38.5846
+rdh_slice-1200,setup_slack_ns,0.02843
+rdh_slice-1200,synth_cells,28687
+rdh_slice-1200,timed_endpoints,37216
+rdh_slice-1200,wire_length_um,265083
 rdh_top,bench_detection_rate_pct,100
 rdh_top,bench_idle_worst_cycles,2
 rdh_top,bench_latency_cycles,21
@@ -44,6 +66,29 @@ rdh_top,setup_slack_ns,0.047287
 rdh_top,synth_cells,21896
 rdh_top,timed_endpoints,43138
 rdh_top,wire_length_um,494750
+rdh_top-1200,bench_detection_rate_pct,100
+rdh_top-1200,bench_idle_worst_cycles,2
+rdh_top-1200,bench_latency_cycles,21
+rdh_top-1200,bench_one_beat_frame_cycles,11.5
+rdh_top-1200,bench_peak_rate_pct,100
+rdh_top-1200,bench_slice_peak_rate_pct,100
+rdh_top-1200,bench_slice_virus_end_ns,8144
+rdh_top-1200,bench_slice_virus_start_ns,7958
+rdh_top-1200,bench_top_virus_end_ns,6243
+rdh_top-1200,bench_top_virus_start_ns,2182
+rdh_top-1200,cell_area_um2,5794.44
+rdh_top-1200,core_area_um2,24194.2
+rdh_top-1200,die_area_um2,202629
+rdh_top-1200,excepted_endpoints,836
+rdh_top-1200,exceptions,9
+rdh_top-1200,hold_slack_ns,0.001631
+rdh_top-1200,max_delays_ns,0.833
+rdh_top-1200,period_ns,0.833
+rdh_top-1200,power_mw,316.331
+rdh_top-1200,setup_slack_ns,0.00972
+rdh_top-1200,synth_cells,21836
+rdh_top-1200,timed_endpoints,43138
+rdh_top-1200,wire_length_um,501837
 rdh_top-eco1,bench_detection_rate_pct,100
 rdh_top-eco1,bench_idle_worst_cycles,2
 rdh_top-eco1,bench_latency_cycles,21
