@@ -56,8 +56,10 @@ chip:
   plan of this document stand. The pins' places along each side come from
   the grade's own placement and differ from release 1.1's, so the chip takes
   them from the grade's abstract.
-* Insertion from the ``clk`` pin to every sink is 412 to 524 ps at SS, skew 90.3 ps across the hierarchy and
-  42.1 ps in a slice (run ``grade-checks``).
+* Insertion from the ``clk`` pin to every sink is 412 to 524 ps at SS and
+  277 to 366 ps at FF, skew 90.3 ps across the hierarchy at SS (73.2 ps at FF) and 42.1 ps in a
+  slice (32.3 ps at FF), and each slice's registers stand within 4.6 ps of
+  its timing view's prediction (run ``grade-checks``).
 * Power in the workload window at SS is 38.6 mW for the slice and 316.3 mW
   for the top with its eight slices, and the worst static drop 0.59% in the
   slice and 1.23% at the top, under the limits of 1.0% and 2.0% (runs

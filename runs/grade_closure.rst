@@ -182,6 +182,8 @@ flat timing, func FF, setup / hold     >= 0            +81.6 / +4.8 ps
 flat timing, shift SS, setup / hold    >= 0            +401.5 / +18.5 ps
 flat timing, shift FF, setup / hold    >= 0            +586.4 / +4.8 ps
 insertion, clk pin to every sink, SS   600 ps          412 to 524 ps
+insertion, clk pin to every sink, FF   ---             277 to 366 ps
+skew across / in a slice, FF           ---             73.2 ps / 32.3 ps
 skew in each slice, SS                 80 ps           42.1 ps
 skew across the hierarchy, SS          100 ps          90.3 ps
 slice registers against the view, SS   10 ps           4.6 ps
