@@ -31,21 +31,24 @@ $(BENCH_BIN): $(BENCH_TB) $(BENCH_RTL)
 	$(MAKE) -C $(BENCH_DIR)/obj -f Vrdh_top_tb.mk -f bench_objects.mk -j $(BENCH_THREADS) rdh_top_tb \
 	  >> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
+# a run at a seed other than 1 keeps a log of its own (frames_seed4.log)
+BENCH_LOG_NAME = $*$(if $(filter-out 1,$(BENCH_SEED)),_seed$(BENCH_SEED))
+
 # a run passes only when its last line is BENCH PASS; the simulator's own report lines,
 # which start with '- ', follow $finish and are skipped
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$*.log 2>&1; \
+	$(BENCH_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(BENCH_LOG_NAME).log 2>&1; \
 	end=$$(date +%s.%N); \
 	seconds=$$(echo "$$end - $$start" | bc); \
-	if grep -v '^- ' $(BENCH_DIR)/logs/$*.log | tail -n 1 | grep -qx 'BENCH PASS' && \
-	  ! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$*.log; then \
-	  echo "$* PASS $$seconds s"; \
+	if grep -v '^- ' $(BENCH_DIR)/logs/$(BENCH_LOG_NAME).log | tail -n 1 | grep -qx 'BENCH PASS' && \
+	  ! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$(BENCH_LOG_NAME).log; then \
+	  echo "$(BENCH_LOG_NAME) PASS $$seconds s"; \
 	else \
-	  echo "$* FAIL $$seconds s"; grep -m 8 -E 'ERROR|FAIL|Error' $(BENCH_DIR)/logs/$*.log; false; \
+	  echo "$(BENCH_LOG_NAME) FAIL $$seconds s"; grep -m 8 -E 'ERROR|FAIL|Error' $(BENCH_DIR)/logs/$(BENCH_LOG_NAME).log; false; \
 	fi
-	@grep -E '^(FIGURE|DENSE|VIRUS|LATENCY|WORKLOAD|ACCESS)' $(BENCH_DIR)/logs/$*.log || true
+	@grep -E '^(FIGURE|DENSE|VIRUS|LATENCY|WORKLOAD|ACCESS)' $(BENCH_DIR)/logs/$(BENCH_LOG_NAME).log || true
 
 bench: $(BENCH_BIN)
 	@failed=0; \
