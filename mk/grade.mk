@@ -33,7 +33,7 @@ GRADE_CELL_LIBS := $(CELL_LIBS) \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 
-.PHONY: grade grade-sources grade-bench grade-four-state \
+.PHONY: grade grade-sources grade-bench grade-bench-seeds grade-bench-seeds-bad grade-four-state \
   grade-slice grade-slice-synth grade-slice-place grade-slice-timing grade-slice-repair grade-slice-grt grade-slice-final grade-slice-views \
   grade-top grade-top-synth grade-top-place grade-top-timing grade-top-repair grade-top-grt grade-top-final
 
@@ -81,6 +81,50 @@ $(GRADE_TB) &: $(GRADE_TOP)/tb.stamp
 # the patched bench on the patched RTL at the grade's period
 grade-bench: $(GRADE_TB) $(GRADE_RTL)
 	$(MAKE) --no-print-directory bench $(GRADE_BENCH)
+
+# further seeds of the grade's bench, as run:seed. The frames run at seed 4
+# meets slice 2's matcher with the records that show mutant 26, which every
+# run at seed 1 misses.
+GRADE_SEED_RUNS := frames:4
+
+grade-bench-seeds: $(GRADE_TB) $(GRADE_RTL)
+	@failed=0; \
+	for pair in $(GRADE_SEED_RUNS); do \
+	  $(MAKE) --no-print-directory bench-$${pair%:*} BENCH_SEED=$${pair#*:} $(GRADE_BENCH) || failed=1; \
+	done; \
+	test $$failed = 0
+
+# the same runs on a copy with mutant 26 (bit 7 of the fold-0 target inverted in
+# lane 1's difference), each of which must fail. The matcher is one file for all
+# eight slices, so the copy carries the change in every slice, and slice 2 must
+# show it as the mutant does.
+GRADE_MUTANT := $(GRADE_TOP)/mutant26
+GRADE_MUTANT_PATCH := tests/cases/grade_bench_seeds_bad/rdh_residue_matcher.patch
+GRADE_MUTANT_RTL := $(GRADE_RTL:$(GRADE_SOURCES)/%=$(GRADE_MUTANT)/src/%)
+GRADE_MUTANT_BENCH := BENCH_DIR=$(GRADE_MUTANT)/bench BENCH_TB="$(GRADE_TB)" \
+  BENCH_RTL="$(GRADE_MUTANT_RTL) $(wildcard models/*.sv)" BENCH_PERIOD=0.833
+
+$(GRADE_MUTANT_RTL) &: $(GRADE_RTL) $(GRADE_MUTANT_PATCH)
+	@rm -rf $(GRADE_MUTANT)/src
+	@mkdir -p $(GRADE_MUTANT)/src/rtl
+	@cp $(GRADE_RTL) $(GRADE_MUTANT)/src/rtl/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(GRADE_MUTANT)/src < $(GRADE_MUTANT_PATCH)
+
+grade-bench-seeds-bad: $(GRADE_TB) $(GRADE_MUTANT_RTL)
+	@mkdir -p $(GRADE_MUTANT)/bench
+	@for pair in $(GRADE_SEED_RUNS); do \
+	  run=$${pair%:*}; \
+	  seed=$${pair#*:}; \
+	  ! $(MAKE) --no-print-directory bench-$$run BENCH_SEED=$$seed $(GRADE_MUTANT_BENCH) \
+	    > $(GRADE_MUTANT)/bench/$${run}_seed$$seed.make.log 2>&1 || exit 1; \
+	  log=$(GRADE_MUTANT)/bench/logs/$${run}_seed$$seed.log; \
+	  ! grep -q '^BENCH PASS' $$log || exit 1; \
+	  grep -m 1 -E "^BENCH FAIL $$run: (stopped after )?[0-9]+ errors" $$log || exit 1; \
+	  grep -m 1 'ERROR cycle [0-9]*: frame [0-9]* peak [0-9]*: got' $$log || exit 1; \
+	done
+	@grep -m 1 'frame 9 peak 13: got range 2528 .* h -2 res 1 .*, expected range 2528 .* h 0 res 1 ' \
+	  $(GRADE_MUTANT)/bench/logs/frames_seed4.log
+	@echo "grade-bench-seeds-bad: every seed run rejected mutant 26, slice 2 included"
 
 # four-state run of the reset case on the patched RTL at the grade's period
 grade-four-state: $(GRADE_TB) $(GRADE_RTL)

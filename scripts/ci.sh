@@ -63,6 +63,9 @@ signoff_step build/ci/grade_slice_function.log signoff/rdh_slice_1200.toml --onl
 grade_slice_job=$!
 signoff_step build/ci/grade_top_function.log signoff/rdh_top_1200.toml --only lock,design,bench --out build/ci/grade_top_function > /dev/null &
 grade_top_job=$!
+# further seeds of the grade's bench, and the mutant 26 copy that they must reject
+make --no-print-directory -k BENCH_THREADS=2 grade-bench-seeds grade-bench-seeds-bad > build/ci/grade_seeds.log 2>&1 &
+grade_seeds_job=$!
 
 # layout of the slice and the top's netlist
 step "slice flow to placement" make ci-flow
@@ -110,6 +113,11 @@ status=$?
 echo "=== grade top function"
 cat build/ci/grade_top_function.log
 record "grade top function" $status $((SECONDS - start))
+wait $grade_seeds_job
+status=$?
+echo "=== grade bench seeds, and mutant 26 rejected"
+cat build/ci/grade_seeds.log
+record "grade bench seeds, and mutant 26 rejected" $status $((SECONDS - start))
 
 echo
 for name in "${failures[@]}"; do
