@@ -169,8 +169,13 @@ At the top, sign-off set mutant 9 of the all draw aside by its rule (a change
 that shows only at a RAM's idle pins, unused reads or scan mode) and drew
 another, so the all draw passed with four survivors: 21 (a constant of the
 spine stage's east valid bits), 24 (bit 15 of the status crossing) and 25
-and 26 (residue matcher differences in slices 1 and 2). They have neither a
-test nor an argument yet.
+and 26 (residue matcher differences in slices 1 and 2). Mutants 21, 24 and
+25 are those of release 1.0.1 and keep their arguments. Mutant 26 is
+observable, and the bench's ``frames`` run at seed 4 catches it, which is
+now a test of its own (``make grade-bench-seeds``). The control draw's
+survivors 93, 99 and 107 were examined again at 0.833 ns. All of this is
+in "Mutants of the top", sections Survivors of the grade top and Control
+survivors of the grade top.
 
 The project's own checks on these layouts (run ``grade-checks``):
 

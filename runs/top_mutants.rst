@@ -260,3 +260,168 @@ comparable load (run ``bench_top0``).
 
 Each saturating counter needs at least 65,535 counted beats, one a cycle,
 so ``errors`` and ``saturation`` cannot be made much shorter.
+
+Survivors of the grade top
+--------------------------
+
+Run ``top1200-signoff-4`` is the whole sign-off of ``rdh_top-1200``. Its
+mutants are drawn over the grade top's RTL (``rtl/`` with the ECO 1 patch
+and the grade's distributor patch) and judged on the twelve runs of the
+ECO 1 bench at 0.833 ns. The all draw caught 26 of 30 (7 and 30 proved
+equivalent, 9 set aside by the check's rule) and the control draw 17 of 20
+(94 proved equivalent, 106 set aside).
+
+The distributor patch changes the list of sites in ``rdh_ingress``, so
+three slots of the all draw differ from those of release 1.0.1. The grade's
+mutant 15 is new (a credit register of the distributor held in reset,
+caught by ``backpressure``), its 16 and 17 are 1.0.1's 15 and 16, and
+1.0.1's survivor 17 (the ingress row mask) is not drawn. Slots 21, 24, 25
+and 26 name the same file, line, bit and change as in 1.0.1. The control
+draw loses 1.0.1's 104 and 109, two sites of the distributor's former
+next-state logic, and gains 110 and 111, so its numbers from 104 on shift.
+
+========  =====================================================  ====================================
+Mutant    Change                                                 Outcome
+========  =====================================================  ====================================
+21        ``rdh_spine_stage``: entry_valid_east[0] set in reset  no legal input shows it, as in 1.0.1
+24        ``rdh_status_cdc``: bit 15 of FRAMES held at 0         shown only after 32,768 frames
+25        slice 1 matcher, h = +2, lane 3: bit 1 of the          no legal input shows it, as in 1.0.1
+          difference cleared in the lower-bound compare
+26        slice 2 matcher, h = 0, lane 1: bit 7 of the fold-0    caught by ``frames`` at seed 4
+          target inverted in the difference                      (``make grade-bench-seeds``), missed
+                                                                 by the runs at seed 1
+========  =====================================================  ====================================
+
+The two patches change the distributor's next-state logic in
+``rdh_ingress``, bit 67 of the trailer beat in ``rdh_merger`` and the ID
+value in ``rdh_regfile``. Every other RTL file of the grade top is that of
+release 1.0.1.
+
+Mutant 21. The argument in section Survivors above carries over unchanged.
+It rests on the spine stage, the one-cycle delay from ``core_reset`` to
+``east_reset``, the 16-cycle stretch of the core reset and the merger's
+queue registers without reset, none of which is changed. Bit 67 is formed
+from the judge's data when a trailer is pushed and does not reach the
+merger's input queues.
+
+Mutant 24. The argument above holds with the grade's figures. The
+``saturation`` run of ``top1200-signoff-4`` measures 11.50 cycles for each
+one-beat frame, so 32,768 frames take 376,832 cycles, more than the twelve
+runs together (311,233 cycles at 0.833 ns). At that run's speed in
+``errors`` (74,634 cycles in 9.0 s of CPU) such a run would take about
+46 s, more than the whole bench (36.4 s, figure ``rtl_simulation_s``).
+
+Mutant 25. The argument above carries over, since neither patch touches
+the residue matcher, and it holds for every legal span, not only up to 699.
+At the difference -floor(S/2) the mutant leaves the residue of +2 unchanged
+for even S, and for odd S that residue is already the largest, so another
+hypothesis wins by the tie rule. At -floor(S/2) + 1 hypothesis +2 wins only
+if the other four all have the largest residue, which needs jS' = 1 modulo
+S for even S, or jS' = 1 or 2 modulo S for odd S, for j = 1 to 4, and
+already j = 1 to 3 rule this out for every S above 3. A search over every S
+from 5 to 32,767 and every S' modulo S found no case, and a copy of the
+search with a weakened condition found 745 cases up to S = 300. The search
+follows the specification's residue, not the matcher's datapath.
+
+Mutant 26. The check inverts bit 7 of the fold-0 target (index 2 of
+``target_x2``) at the subtractor of lane 1 in slice 2's first compare
+stage. Lane 1 carries the second record that the matcher takes from its
+candidate store in a cycle, never a record read fresh from the list, and
+the mutant moves that record's fold-0 difference by 128, so its residue can
+leave the velocity gate or enter it. A directed simulation of the check's
+mutated design at 0.833 ns, with the default configuration, rows of zero
+and two peaks a frame in slice 2, shows both:
+
+=====  =====  ===========================  ======================  ======================
+Frame  Chirp  Peaks (bin, beam, Doppler)   Second detection        With mutant 26
+=====  =====  ===========================  ======================  ======================
+0      A      (150, 5, -40), (151, 5, 3)   unresolved, u 48        unresolved, u 48
+1      B      (150, 12, 0), (150, 5, 3)    resolved, h 0, u 54     unresolved, h 0, u 54
+2      A      (160, 3, 20), (161, 3, 11)   unresolved, u 176       unresolved, u 176
+3      B      (160, 12, 0), (160, 3, 3)    resolved, h +1, u 2358  resolved, h 0, u 54
+=====  =====  ===========================  ======================  ======================
+
+The bench misses it at seed 1 because of the scenes it draws. With one seed
+the bench draws other scenes at 0.833 ns than at 1.0 ns, since it also
+draws values in every core cycle and bus transfer. At 1.0 ns the same
+mutated design fails ``commit``, as the 1.0.1 and ECO 1 tops did. At
+0.833 ns ``frames`` caught it at seeds 2, 3, 4 and 6 (not 5 or 7) and
+``commit`` at seed 2 (not 3 to 7), and the design without the mutant
+passes each of these runs. The bench is locked, so the project runs
+``frames`` at seed 4 as its own test, ``make grade-bench-seeds``, in CI.
+Its bad input, ``make grade-bench-seeds-bad``, applies the same change to a
+copy of the RTL, where it stands in every slice because the matcher is one
+file; the run must fail there, and must show slice 2's wrong detection of
+frame 9, peak 13 (h -2 against h 0). The copy is a stronger fault than the
+check's mutant, which changes slice 2 alone: at seed 1 it already fails 7
+of the 12 runs. Sign-off's all draw still counts 26 as a survivor, so it
+passes at 26 of 30 with no margin.
+
+Control survivors of the grade top
+----------------------------------
+
+The control draw of ``top1200-signoff-4`` leaves three survivors. Each names
+the same file, line and change as a survivor of release 1.0.1, and neither
+``rdh_slice_ingress`` nor ``rdh_cluster_suppressor`` differs from that
+release.
+
+========  =====================================================  ====================================
+Mutant    Change                                                 Outcome
+========  =====================================================  ====================================
+93        slice 0 ingress: ``after_start`` inverted (1.0.1's     one cycle more latency, within the
+          93)                                                    specification's bound (below)
+99        slice 2 suppressor: a frame end one stage ahead        no legal input shows it, as in 1.0.1
+          taken as a detection (1.0.1's 99)                      (below)
+107       slice 0 ingress: queue bypass only right after a       as 93
+          frame start (1.0.1's 108)
+========  =====================================================  ====================================
+
+Mutants 93 and 107. The argument of "Mutants of the top", section
+Survivors, carries over. ``after_start`` is read only in ``bypass``, so
+both mutants make it ``empty && after_start`` and give the same design.
+Run ``grade-control`` took the bench that ``top1200-signoff-4`` built on
+its mutated design through ``latency``, ``dense`` and ``workload`` at
+0.833 ns and seed 1, with mutant 150, which selects none, as the reference.
+The bench printed the same lines for 93 and 107 in each of these runs.
+``latency`` gave:
+
+=========  ==================  ==================  ===================
+Mutant     Peak 0, slice 0     Other eight peaks   ``latency_cycles``
+=========  ==================  ==================  ===================
+none       21 cycles           21 cycles           21
+93         22 cycles           21 cycles           22
+107        22 cycles           21 cycles           22
+=========  ==================  ==================  ===================
+
+The specification's bound is 26 cycles. In the ``dense`` run frames 7 to
+15 take one cycle more than without a mutant (frame 13 takes 260 cycles
+against 259, with a rule of 268), every frame stays within its rule, and
+each frame's detection counts are unchanged. The ``workload`` run gives
+100.0% for peaks and detections, as without a mutant.
+
+Mutant 99. The argument of "Mutants of the top", section Survivors, holds
+for the grade. Of the facts it uses, only the order in which the
+distributor sends frame ends and frame starts lies in a changed file. The
+grade's distributor is proved equal to that of release 1.0.1, register for
+register, by the proof of ``make proof-ingress-1200``, and a copy of the
+proof run against the grade's sources proved every compared signal. In
+the grade's RTL a frame start is sent only in a cycle in which
+``s_axis_tready`` is high outside a frame, which needs the previous frame's
+end to have been sent, and a frame end is sent only once the input pair is
+empty. Every slice therefore receives a frame end, then the next frame
+start, and only then the next frame's beats. The slice queue, the slice
+head, the egress (whose ``head_advance`` implies ``advance``) and the
+suppressor are those of release 1.0.1.
+
+In the same run a probe of the eight suppressors of the grade top without
+mutants, over the twelve runs of the bench at 0.833 ns and seed 1, counted 1,888 edges that moved the
+stages while the second stage held a frame end (236 in slice 2), each with
+an empty first stage. The first two clock edges of each run are left out,
+because the core reset has not yet reached the slices there, and the random
+start state showed a frame end behind a frame end in every slice.
+
+Neither the argument for 99 nor the reasoning about 93 and 107 is a proof.
+The distributor's proof treats values as 0 or 1 and gated flops as plain
+flops, and the probe covers only the bench's inputs. The bench is locked
+for the grade, so no test is added, and the control draw passes at 17 of 20
+(85% against 70%).
