@@ -25,7 +25,8 @@ endef
 # the base levels and the 1.2 GHz grade are two chains; with
 # SIGNOFF_PARALLEL=1 they run side by side, each at SIGNOFF_THREADS
 SIGNOFF_PARALLEL ?=
-GRADE_RUN := CORE_PERIOD=$(GRADE_PERIOD)
+# set on use, since mk/grade.mk defines GRADE_PERIOD after this file
+GRADE_RUN = CORE_PERIOD=$(GRADE_PERIOD)
 
 .PHONY: signoff-chains signoff-base signoff-grade
 
@@ -44,8 +45,8 @@ signoff-base:
 	$(call signoff_step,signoff-slice,$(SIGNOFF_RUN) signoff/rdh_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_slice)
 	$(call signoff_step,signoff-top,$(SIGNOFF_RUN) signoff/rdh_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_top)
 	$(call signoff_step,signoff-eco1,$(SIGNOFF_RUN) signoff/rdh_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_top_eco1)
-	$(call signoff_step,flat,$(SIGNOFF_MAKE) flat FLAT_THREADS=$(SIGNOFF_THREADS))
-	$(call signoff_step,flat-eco1,$(SIGNOFF_MAKE) flat FLAT=$(BUILD)/flat_eco1 FLAT_TOP_NETLIST=$(SIGNOFF_REPORTS)/rdh_top_eco1/layout/final.v FLAT_TOP_PARASITICS=$(SIGNOFF_REPORTS)/rdh_top_eco1/parasitics FLAT_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,flat,$(SIGNOFF_MAKE) -k flat FLAT_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,flat-eco1,$(SIGNOFF_MAKE) -k flat FLAT=$(BUILD)/flat_eco1 FLAT_TOP_NETLIST=$(SIGNOFF_REPORTS)/rdh_top_eco1/layout/final.v FLAT_TOP_PARASITICS=$(SIGNOFF_REPORTS)/rdh_top_eco1/parasitics FLAT_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_step,four-state,$(SIGNOFF_MAKE) bench-four-state BENCH_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_step,four-state-eco1,$(SIGNOFF_MAKE) eco1-four-state BENCH_THREADS=$(SIGNOFF_THREADS))
 	$(call signoff_step,scan-shift,$(SIGNOFF_MAKE) scan-shift SCAN_THREADS=$(SIGNOFF_THREADS))
@@ -66,7 +67,7 @@ signoff-grade:
 	$(call signoff_step,grade-top-layout,$(SIGNOFF_MAKE) grade-top-final grade-top-synth)
 	$(call signoff_step,signoff-slice-1200,$(SIGNOFF_RUN) signoff/rdh_slice_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_slice_1200)
 	$(call signoff_step,signoff-top-1200,$(SIGNOFF_RUN) signoff/rdh_top_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_REPORTS)/rdh_top_1200)
-	$(call signoff_step,flat-1200,$(GRADE_RUN) $(SIGNOFF_MAKE) flat FLAT=$(BUILD)/flat_1200 \
+	$(call signoff_step,flat-1200,$(GRADE_RUN) $(SIGNOFF_MAKE) -k flat FLAT=$(BUILD)/flat_1200 \
 	  FLAT_TOP_NETLIST=$(SIGNOFF_REPORTS)/rdh_top_1200/layout/final.v FLAT_TOP_PARASITICS=$(SIGNOFF_REPORTS)/rdh_top_1200/parasitics \
 	  FLAT_SLICE_NETLIST=$(SIGNOFF_REPORTS)/rdh_slice_1200/layout/final.v FLAT_SLICE_PARASITICS=$(SIGNOFF_REPORTS)/rdh_slice_1200/parasitics \
 	  FLAT_SLICE_VIEW=$(GRADE_SLICE)/rdh_slice_SS.lib FLAT_THREADS=$(SIGNOFF_THREADS))
