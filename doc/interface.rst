@@ -465,6 +465,7 @@ Revision  ID          Releases    Change
 
 Release 1.2 runs ``clk`` at 0.833 ns with the function of revision 2 and the
 same cycle counts: the latency bound stays at 26 cycles, and the bench's
-``latency`` run measures 21 cycles at 0.833 ns (run
-``slice1200-signoff-3``), as at 1.0 ns. The port budgets in nanoseconds are
+``latency`` run measures 21 cycles at 0.833 ns (runs
+``slice1200-signoff-3`` and ``release-12``, the latter on commit
+``4ead3e9``), as at 1.0 ns. The port budgets in nanoseconds are
 those of release 1.1.

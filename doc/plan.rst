@@ -334,7 +334,10 @@ at both levels as ``rdh_slice-1200`` and ``rdh_top-1200`` with ``clk`` at
 0.833 ns. Every other target of release 1.1 stands. The grade reads the same
 constraint files with ``CORE_PERIOD`` at 833 ps, and its own layout scripts
 lie in ``flow/rdh_slice_1200`` and ``flow/rdh_top_1200``. Its RTL is revision
-2 with one further patch to the distributor, described below.
+2 with one further patch to the distributor, described below. Both levels
+passed the release bars in run ``release-12`` on commit ``4ead3e9``, and
+flat timing of the whole grade misses setup at SS by 4.0 ps at the
+``m_axis_tready`` ports (the project overview, section Status).
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -409,3 +409,33 @@ in the file named in the last column.
      - 0
      - 33,884 / 29,956
      - grade_closure.rst
+   * - eco1-mutants-retry
+     - ECO top
+     - sign-off 1.6d, --only mutants, on the ECO top of release-11
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - release_12.rst
+   * - grade-control, grade-mutant26
+     - grade top
+     - bench on the sign-off's mutated design: latency of control survivors 93 and 107, a directed input and further seeds for survivor 26
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - top_mutants.rst
+   * - release-12, handoff-12r
+     - all five
+     - make signoff with --release and SIGNOFF_PARALLEL=1 on a clean checkout of 4ead3e9; flat-1200 rerun on d7ff52a; hand-off and read-back
+     - +52.3 / +47.3 / +46.3 / +28.4 / +9.7 (sign-off); flat-1200 -4.0 (func SS)
+     - 0 (grade flat -129.8)
+     - +7.3 / +5.5 / +5.5 / +13.7 / +1.6 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513 / 29,533 / 33,884 / 29,956
+     - release_12.rst

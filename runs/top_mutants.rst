@@ -328,7 +328,8 @@ Mutant 26. The check inverts bit 7 of the fold-0 target (index 2 of
 stage. Lane 1 carries the second record that the matcher takes from its
 candidate store in a cycle, never a record read fresh from the list, and
 the mutant moves that record's fold-0 difference by 128, so its residue can
-leave the velocity gate or enter it. A directed simulation of the check's
+leave the velocity gate or enter it. A directed simulation (run
+``grade-mutant26``) of the check's
 mutated design at 0.833 ns, with the default configuration, rows of zero
 and two peaks a frame in slice 2, shows both:
 
