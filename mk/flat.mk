@@ -8,7 +8,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_VIEWS)/rdh_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_VIEWS)/rdh_top/parasitics
 FLAT_SLICE_PARASITICS ?= $(FLAT_VIEWS)/rdh_slice/parasitics
 FLAT_STA := sta -no_splash -threads $(FLAT_THREADS) -exit
-FLAT_SCRIPTS := flow/flat/load.tcl flow/flat/flat_timing.tcl flow/flat/clock_tree.tcl flow/flat/view_clock.tcl
+FLAT_SCRIPTS := flow/flat/load.tcl flow/flat/flat_timing.tcl flow/flat/clock_tree.tcl flow/flat/view_clock.tcl flow/flat/arrivals.tcl
 
 # one session: script, mode, corner, output folder, further settings
 define flat_session
@@ -72,3 +72,12 @@ flat-bad:
 	$(call flat_reject,view_unparsed,clock_tree,FLAT_VIEW_PREDICTION=$(CASES)/flat_view_unparsed/view_prediction.txt,view prediction: unparsed line)
 	$(call flat_reject,view_missing,clock_tree,FLAT_VIEW_PREDICTION=$(CASES)/flat_view_missing.txt,FLAT_VIEW_PREDICTION: no readable file)
 	@echo "flat-bad: every bad input was rejected"
+
+# mean clock arrivals by group at each corner that sign-off times, once in
+# the flat netlist and once with the slices as their timing views
+FLAT_ARRIVAL_CORNERS := SS TT FF
+.PHONY: flat-arrivals $(FLAT_ARRIVAL_CORNERS:%=flat-arrivals-%)
+flat-arrivals: $(FLAT_ARRIVAL_CORNERS:%=flat-arrivals-%)
+$(FLAT_ARRIVAL_CORNERS:%=flat-arrivals-%): flat-arrivals-%:
+	$(call flat_session,arrivals,func,$*,$(FLAT)/arrivals-$*)
+	$(call flat_session,arrivals,func,$*,$(FLAT)/arrivals-view-$*,FLAT_SLICE_AS_VIEW=1 FLAT_SLICE_VIEW=$(dir $(FLAT_SLICE_VIEW))rdh_slice_$*.lib)

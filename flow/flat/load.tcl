@@ -31,7 +31,9 @@ set platform [file join [setting FLOW_HOME] platforms asap7]
 set mode [setting SIGNOFF_MODE func]
 set corner [setting FLAT_CORNER SS]
 if {$mode ni {func shift}} { fail "SIGNOFF_MODE must be func or shift, not $mode" }
-if {$corner ni {SS FF}} { fail "FLAT_CORNER must be SS or FF, not $corner" }
+# TT serves only the arrival measurement, since sign-off also times the
+# typical corner
+if {$corner ni {SS FF TT}} { fail "FLAT_CORNER must be SS, FF or TT, not $corner" }
 set output [setting FLAT_OUT]
 file mkdir $output
 
