@@ -188,49 +188,116 @@ dict for {net_name pins} $early_nets {
 # balance the slices to the top
 # each slice's flops should see the edge when the top's flops do, that is
 # the slice's clock pin plus its own tree as the slice's view gives it at
-# the slew of the pin; the top's leaves run deeper than a slice's tree, so
-# delay buffers ahead of a strong driver of each column's two slice pins
-# make up the difference
+# the slew of the pin; the slices hold nearly nine tenths of the registers,
+# so their arrival sets the mean that flat timing counts the port budgets
+# from, while the top's own sign-off counts them from the top's registers
+# a column's two slice pins hang on a strong driver of their own, and a
+# chain of at most two delay buffers ahead of it takes whichever delay puts
+# the slices nearest the top, early or late: release 1.2 only added whole
+# buffers while the slices came early, and judged that before the top's
+# tree was legalised, which left the routed slices 15.5 ps after the top's
+# registers at SS in flat timing (run flat-arrivals-12)
+# the balance is judged after legalisation with the placement estimate at
+# the constraints' clock wire figure; against the routed wires, that
+# estimate put the slices 2.0 ps (release 1.2's database) and 2.5 ps (run
+# balance-1) too early against the top, by the slice's view, while a
+# global-route estimate of release 1.2's database was 9.6 ps off
 set slice_view $slice_build/rdh_slice_SS.lib
 set derate 0.05
+# flat timing puts a slice's registers 4.6 ps before the view's prediction
+# (the view's error at SS, run flat-arrivals-12), and routing moves them
+# 2.2 ps later against the top than the estimate, so the estimate aims the
+# view 2.4 ps after the top's mean for the routed flat registers to meet it
+set slice_view_offset 2.4
 set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
-set top_mean [mean_arrival $all_registers]
+# delay chains: SLVT buffers of falling strength, then the smallest buffer
+# in SLVT, LVT and RVT, alone and in pairs; the single buffers step the
+# delay by 1 to 7 ps
+set delay_chains {
+  {}
+  {BUFx6f_ASAP7_75t_SL} {BUFx4f_ASAP7_75t_SL} {BUFx3_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_R} {BUFx2_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
+  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+
+proc slice_chain_build {column cells tap x y} {
+  set driver_input [[[ord::get_db_block] findInst clock_slice$column] findITerm A]
+  $driver_input disconnect
+  set input $tap
+  set count 0
+  foreach cell $cells {
+    set input [clock_buffer clock_delay_slice${column}_$count $cell $input $x $y]
+    incr count
+  }
+  $driver_input connect $input
+}
+
+proc slice_chain_remove {column tap} {
+  set block [ord::get_db_block]
+  set driver_input [[$block findInst clock_slice$column] findITerm A]
+  $driver_input disconnect
+  for {set count 0} {[set inst [$block findInst clock_delay_slice${column}_$count]] ne "NULL"} {incr count} {
+    set net [$block findNet clock_delay_slice${column}_${count}_net]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $driver_input connect $tap
+}
+
+# the slice drivers, then the top's tree and the drivers legalised
 for {set column 0} {$column < 4} {incr column} {
   set iterms [dict get $columns [expr {round([lindex $tap_xs $column])}]]
-  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/clk }]
-  set tap [[lindex $iterms 0] getNet]
-  set tap_driver [$block findInst [string map {_net {}} [$tap getName]]]
+  set slice_pins_of($column) [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/clk }]
+  set slice_tap($column) [[lindex $iterms 0] getNet]
+  set tap_driver [$block findInst [string map {_net {}} [$slice_tap($column) getName]]]
   lassign [inst_center $tap_driver] x y
-  set x [expr {$x / double($dbu)}]
-  # the chain stands 5 um north of the tap, clear of the leaf's hub
-  set y [expr {$y / double($dbu) + 5.0}]
+  set chain_x($column) [expr {$x / double($dbu)}]
+  # the driver stands 5 um north of the tap, clear of the leaf's hub
+  set chain_y($column) [expr {$y / double($dbu) + 5.0}]
   foreach iterm $iterms { $iterm disconnect }
-  set slice_net [clock_buffer clock_slice$column $tap_buffer $tap $x $y]
+  set slice_net [clock_buffer clock_slice$column $tap_buffer $slice_tap($column) $chain_x($column) $chain_y($column)]
   foreach iterm $iterms { $iterm connect $slice_net }
-  set driver_input [[$block findInst clock_slice$column] findITerm A]
-  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+set top_mean [mean_arrival $all_registers]
+
+proc slice_error {column} {
+  global slice_pins_of slice_view derate top_mean slice_view_offset
+  set pins $slice_pins_of($column)
+  set tree [view_register_arrival $slice_view clk [pin_slew $pins] $derate]
+  expr {[mean_arrival $pins] + $tree - $top_mean - $slice_view_offset}
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set best {}
+  set best_error inf
+  foreach chain $delay_chains {
+    slice_chain_build $column $chain $slice_tap($column) $chain_x($column) $chain_y($column)
+    estimate_parasitics -placement
+    set error [slice_error $column]
+    puts [format "clock: column %d chain {%s} leaves the slices %.1f ps off the aim" $column [join $chain " "] $error]
+    if {abs($error) < abs($best_error)} {
+      set best $chain
+      set best_error $error
+    }
+    slice_chain_remove $column $slice_tap($column)
+  }
+  slice_chain_build $column $best $slice_tap($column) $chain_x($column) $chain_y($column)
+  set chain_of($column) $best
+}
+detailed_placement
+estimate_parasitics -placement
+set top_mean [mean_arrival $all_registers]
+for {set column 0} {$column < 4} {incr column} {
+  set pins $slice_pins_of($column)
   set slew($column) [pin_slew $pins]
   set slice_tree($column) [view_register_arrival $slice_view clk $slew($column) $derate]
-  for {set count 0} {$count < 16} {incr count} {
-    set early [expr {$top_mean - [mean_arrival $pins] - $slice_tree($column)}]
-    if {$early <= 0.0} break
-    set input [$driver_input getNet]
-    $driver_input disconnect
-    set delayed [clock_buffer clock_delay_slice${column}_$count $delay_buffer $input $x $y]
-    $driver_input connect $delayed
-    estimate_parasitics -placement
-    # a buffer that leaves the slices further from the top's flops comes out again
-    if {abs($top_mean - [mean_arrival $pins] - $slice_tree($column)) > $early} {
-      $driver_input disconnect
-      $driver_input connect $input
-      odb::dbInst_destroy [$block findInst clock_delay_slice${column}_$count]
-      odb::dbNet_destroy $delayed
-      estimate_parasitics -placement
-      break
-    }
-  }
-  puts [format "clock: column %d slice pins at %.1f ps (slew %.1f), slice flops at %.1f ps against %.1f ps, %d delay buffers" \
-    $column [mean_arrival $pins] $slew($column) [expr {[mean_arrival $pins] + $slice_tree($column)}] $top_mean $count]
+  puts [format "clock: column %d slice pins at %.1f ps (slew %.1f), slice flops at %.1f ps against %.1f ps and %.1f ps of offset, delay chain {%s}" \
+    $column [mean_arrival $pins] $slew($column) [expr {[mean_arrival $pins] + $slice_tree($column)}] $top_mean \
+    $slice_view_offset [join $chain_of($column) " "]]
 }
 set_dont_use [get_lib_cells */*_SL]
 detailed_placement
