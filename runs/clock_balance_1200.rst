@@ -175,3 +175,101 @@ What the figures show:
 - Scratch sessions on release-12's clock-stage, repair and routed
   databases gave the placement and global-route figures above; they are
   not part of the flow.
+
+The change
+----------
+
+``flow/rdh_top_1200/cts.tcl``, section "balance the slices to the top":
+
+- The four slice drivers are placed and the top's tree legalised first;
+  the balance is then read with the placement estimate at the
+  constraints' clock wire figure. Release 1.2 read it before legalisation,
+  which moved the top's mean by 16 ps (516.9 to 500.8 ps in this stage's
+  log).
+- Each column's slice driver takes the delay chain that puts the view's
+  arrival nearest the aim: no buffer, one SLVT buffer of four strengths,
+  the smallest buffer in SLVT, LVT or RVT, or a pair. The figures call for
+  less delay than release 1.2's whole buffer in every column, so the
+  balance now goes in the direction that they call for.
+- The aim is the top's mean plus 2.4 ps by the view: the view's error at SS
+  (4.6 ps, run ``flat-arrivals-12``), less the estimate's drift against the
+  routed wires (2.0 ps on release 1.2's database, 2.5 ps in run
+  ``balance-1``). The stage's log lists each candidate and the error that
+  it leaves.
+- Nothing else in the tree changes: the trunk, the H-tree, the leaves and
+  the balance of the top's own columns stay as they were. The limits
+  stand, and no exception, uncertainty, budget or reference changes. The
+  grade slice does not change, since the figures put the cause in the
+  top's tree; its databases and views stay those of release 1.2.
+
+Routed attempts
+---------------
+
+Each attempt ran ``make grade-top-final`` at 8 threads (about 4 minutes to
+the streamed ECO database). Its flat figures come from the project's own
+extraction of the ECO database (``extract_parasitics`` with the kit's
+rules, as the sign-off extracts), with release-12's slice netlist and
+parasitics, which are unchanged; they stand before sign-off's own run.
+
+``balance-1``: the first form of the change, aim the top's mean plus
+4.6 ps and chains of the smallest buffer only. Each column took one SLVT
+buffer, 2.3 ps late on the estimate. Flat, by the netlist, the slices came
+4.8 ps after the top at SS (mean 457.6 against 452.8 ps), and the flat
+reference 4.2 ps after the top's. Flat ``func`` at SS +6.4 ps setup and
++15.7 ps hold; at FF hold +3.2 ps. The ECO stage reported setup +8.5 and
+hold +3.3 ps at the top. This form did not land: the residual showed the
+estimate's drift, and the chain's step was too coarse.
+
+``balance-2``, commit ``7adeb9c``: the form above. Three columns took a
+BUFx4f SLVT buffer and column 3 a BUFx3 SLVT buffer, each within 0.8 ps
+of the aim on the estimate.
+
+.. list-table:: Mean clock arrival after the change (run balance-2, flat, own extraction)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - top, all (9,655)
+     - 453.8
+     - 360.7
+     - 313.4
+   * - slices, mean of eight
+     - 454.6
+     - 363.4
+     - 317.3
+   * - slices after the top
+     - 0.8
+     - 2.7
+     - 3.9
+   * - flat reference
+     - 454.5
+     - 363.1
+     - 316.8
+   * - reference after the top's
+     - 0.7
+     - 2.4
+     - 3.4
+   * - the same in release 1.2
+     - 13.7
+     - 10.1
+     - 8.2
+
+Flat timing of balance-2 (own extraction): ``func`` SS setup +4.0 ps,
+hold +25.4 ps; ``func`` FF setup +86.0 ps, hold +9.6 ps; ``shift`` SS
++372.7 / +25.4 ps; ``shift`` FF +581.3 / +9.6 ps. The worst ``func`` SS
+path is now the top's own: ``scan_in[31]`` into ``scan_in_31_flop`` through
+two hold buffers, which the top's sign-off times alike; the merger's port
+registers stand at +7.9 ps and better. Clock at SS: insertion 405.7 to
+503.2 ps, skew 42.1 ps in a slice and 74.0 ps across the hierarchy
+(90.3 ps in release 1.2), slice registers 4.6 ps before the view's
+prediction; at FF skew 64.1 ps across. The ECO stage reported setup +7.2
+and hold +1.9 ps before its repair and +5.8 and +9.6 ps after, having added
+1,564 hold buffers against its 3 ps hold margin.
+
+balance-2 goes on: its flat reference stands within 0.7 ps of the top's
+at SS, and it meets the hold aim of +5 ps where balance-1 did not. Its
+setup margin at SS is under the aim of +20 ps at both the top and in flat
+timing; that margin is the top's own port paths', which this release does
+not address.

@@ -76,19 +76,19 @@ rdh_top-1200,bench_slice_virus_end_ns,8144
 rdh_top-1200,bench_slice_virus_start_ns,7958
 rdh_top-1200,bench_top_virus_end_ns,6243
 rdh_top-1200,bench_top_virus_start_ns,2182
-rdh_top-1200,cell_area_um2,5794.44
+rdh_top-1200,cell_area_um2,5875.75
 rdh_top-1200,core_area_um2,24194.2
 rdh_top-1200,die_area_um2,202629
 rdh_top-1200,excepted_endpoints,836
 rdh_top-1200,exceptions,9
-rdh_top-1200,hold_slack_ns,0.001631
+rdh_top-1200,hold_slack_ns,0.008735
 rdh_top-1200,max_delays_ns,0.833
 rdh_top-1200,period_ns,0.833
-rdh_top-1200,power_mw,316.331
-rdh_top-1200,setup_slack_ns,0.00972
+rdh_top-1200,power_mw,316.369
+rdh_top-1200,setup_slack_ns,0.006891
 rdh_top-1200,synth_cells,21836
 rdh_top-1200,timed_endpoints,43138
-rdh_top-1200,wire_length_um,501837
+rdh_top-1200,wire_length_um,503746
 rdh_top-eco1,bench_detection_rate_pct,100
 rdh_top-eco1,bench_idle_worst_cycles,2
 rdh_top-eco1,bench_latency_cycles,21
