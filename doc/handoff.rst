@@ -148,6 +148,16 @@ both levels (360 of the top's 426 pins and 265 of the slice's 274 stand
 elsewhere than in release 1.1), so the grade's abstracts are not
 interchangeable with release 1.1's.
 
+Release 1.2.1 writes the same files into ``build/handoff/grade1200/``. The
+grade slice's files equal release 1.2's; the grade top's change with its
+clock stage, which balances the slices' registers to the top's own mean
+arrival. For the chip, the top's insertion from the ``clk`` pin to every
+sink of the hierarchy is 413.9 to 512.3 ps at SS and 280.6 to 363.4 ps at FF, and the
+skew across the hierarchy 76.7 ps at SS and 67.3 ps at FF
+(release 1.2: 412 to 524 ps, 277 to 366 ps, 90.3 ps and 73.2 ps). The
+top's Liberty views carry the new clock arcs, and the read-back holds them
+to the top's sign-off run (within 0.78 ps, run ``handoff-121``).
+
 Virus activity
 --------------
 

@@ -68,6 +68,29 @@ chip:
   against 221 uW in release 1.1, and 2.77 mW against 1.63 mW at SS (the
   plan, section SLVT budget).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes only the grade top's clock stage: each column's slice
+clock pins take the delay that puts the slices' registers at the top's own
+mean arrival (the implementation plan, section Clock budget). Ports, pins,
+outlines, budgets and the grade slice are those of release 1.2, and the
+grade slice's views are unchanged. For the chip:
+
+* Insertion from the ``clk`` pin to every sink is 413.9 to 512.3 ps at SS and
+  280.6 to 363.4 ps at FF (release 1.2: 412 to 524 and 277 to 366 ps), skew
+  76.7 ps across the hierarchy at SS and 67.3 ps at FF (90.3 and
+  73.2 ps), and 42.1 ps in a slice (32.3 ps at FF).
+  Each slice's registers stand within 4.6 ps of its timing view's
+  prediction (run ``release-121`` and ``make flat-clock-ff`` on its build).
+* The mean clock arrival that the port budgets count from is now the same,
+  within 0.9 ps at SS, whether it is taken over the top's own registers
+  (the top's timing view and sign-off) or over the whole hierarchy (flat
+  timing). A chip that times the hierarchy flat sees the port budgets as the
+  top's sign-off does.
+* The grade top has 31,474 placed cells (29,956 in release 1.2); the power
+  in the workload window is 316.4 mW and the worst static drop 1.23% (VSS, at ``u_slice4``).
+
 Outline and floorplan
 ---------------------
 

@@ -466,6 +466,6 @@ Revision  ID          Releases    Change
 Release 1.2 runs ``clk`` at 0.833 ns with the function of revision 2 and the
 same cycle counts: the latency bound stays at 26 cycles, and the bench's
 ``latency`` run measures 21 cycles at 0.833 ns (runs
-``slice1200-signoff-3`` and ``release-12``, the latter on commit
-``4ead3e9``), as at 1.0 ns. The port budgets in nanoseconds are
+``slice1200-signoff-3``, ``release-12`` on commit ``4ead3e9`` and
+``release-121`` on commit ``f3b0f31``), as at 1.0 ns. The port budgets in nanoseconds are
 those of release 1.1.

@@ -335,9 +335,13 @@ at both levels as ``rdh_slice-1200`` and ``rdh_top-1200`` with ``clk`` at
 constraint files with ``CORE_PERIOD`` at 833 ps, and its own layout scripts
 lie in ``flow/rdh_slice_1200`` and ``flow/rdh_top_1200``. Its RTL is revision
 2 with one further patch to the distributor, described below. Both levels
-passed the release bars in run ``release-12`` on commit ``4ead3e9``, and
-flat timing of the whole grade misses setup at SS by 4.0 ps at the
-``m_axis_tready`` ports (the project overview, section Status).
+passed the release bars in run ``release-12`` on commit ``4ead3e9``, where
+flat timing of the whole grade missed setup at SS by 4.0 ps at the
+``m_axis_tready`` ports. Release 1.2.1 balances the slices' registers to
+the top's (section Clock budget below); in run ``release-121`` on commit
+``f3b0f31`` both levels passed the release bars again and flat timing
+passed in both modes, with +6.9 ps of setup at SS (the release notes,
+section Release 1.2.1).
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -404,6 +408,23 @@ no common path is credited there. Registers on port paths must stand within
 5% of the period (41.7 ps) of their own mean, which rules out useful skew
 of more than that at any port register (runs ``grade-skew-1`` and
 ``grade-skew-2``).
+
+The hierarchy is balanced to one arrival (release 1.2.1). Port budgets
+count from the mean arrival at the registers: at the top's sign-off that
+mean is the top's own registers', and in flat timing it is the whole
+hierarchy's, of which the slices hold 88%. So the slices' registers must
+meet the top's mean, or flat timing shifts every port budget by the
+difference. Each column's two slice pins hang on a driver of their own,
+and a chain of none to two delay buffers ahead of it, chosen from SLVT
+buffers of four strengths and the smallest buffer in each Vt, puts each
+slice's registers, by the slice's timing view, at the top's mean plus
+2.4 ps. That offset is the view's error at SS (it places a slice's
+registers 4.6 ps later than flat timing does) less the placement
+estimate's drift against the routed wires (2.0 to 2.5 ps). The balance is
+read after the top's tree is legalised. In release 1.2 the slices stood
+15.5 ps after the top's registers at SS and flat timing's mean 13.7 ps
+after the top's; after the change these are 0.8 and 0.7 ps (run
+``balance-2``, "Clock balance of the 1.2 GHz grade").
 
 SLVT budget
 ~~~~~~~~~~~

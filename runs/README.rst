@@ -439,3 +439,53 @@ in the file named in the last column.
      - 0
      - 33,229 / 29,513 / 29,533 / 33,884 / 29,956
      - release_12.rst
+   * - flat-arrivals-12
+     - grade top and slices
+     - mean clock arrival by group at SS, TT and FF, flat and by the slices' views, on release-12's sign-off netlists and parasitics
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - clock_balance_1200.rst
+   * - balance-1
+     - grade top
+     - first form of the two-way slice balance, routed to the streamed ECO database; flat timing on own extraction (not landed)
+     - +8.5 (ECO stage); flat +6.4 (func SS)
+     - 0
+     - +3.3 (ECO stage); flat +3.2 (FF)
+     - 0
+     - ---
+     - ---
+     - clock_balance_1200.rst
+   * - balance-2, top1200-signoff-5
+     - grade top
+     - two-way slice balance of 7adeb9c, routed to the streamed ECO database; flat timing and clock figures on own extraction; sign-off with --record
+     - +6.9 (sign-off); flat +4.0 (func SS, own extraction)
+     - 0
+     - +8.7 (sign-off); flat +9.6 (FF)
+     - 0
+     - 0
+     - 33,884 / 31,474
+     - clock_balance_1200.rst
+   * - release-121, handoff-121
+     - all five
+     - make signoff with --release and SIGNOFF_PARALLEL=1 on a clean checkout of f3b0f31; hand-off and read-back
+     - +52.3 / +47.3 / +46.3 / +28.4 / +6.9 (sign-off); flat-1200 +6.9 (func SS)
+     - 0
+     - +7.3 / +5.5 / +5.5 / +13.7 / +8.7 (FF)
+     - 0
+     - 0
+     - 33,229 / 29,513 / 29,533 / 33,884 / 31,474
+     - release_121.rst
+   * - flat-arrivals-121
+     - grade top and slices
+     - mean clock arrival by group at SS, TT and FF, and the clock figures at FF, on release-121's sign-off netlists and parasitics
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - release_121.rst

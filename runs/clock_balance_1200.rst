@@ -252,7 +252,7 @@ of the aim on the estimate.
      - 2.4
      - 3.4
    * - the same in release 1.2
-     - 13.7
+     - 13.6
      - 10.1
      - 8.2
 
@@ -273,3 +273,19 @@ at SS, and it meets the hold aim of +5 ps where balance-1 did not. Its
 setup margin at SS is under the aim of +20 ps at both the top and in flat
 timing; that margin is the top's own port paths', which this release does
 not address.
+
+With the sign-off's parasitics
+------------------------------
+
+Run ``top1200-signoff-5`` signed balance-2's database off with
+``--record`` (SIGNOFF PASS, setup +6.9 ps at SS, hold +8.7 ps at FF;
+excerpt ``runs/excerpts/rdh_top_1200_signoff_5.txt``), and run
+``release-121`` rebuilt it byte for byte and passed it again under the
+release bars. On that run's sign-off netlists and parasitics, flat timing
+gives ``func`` SS +6.9 ps (the same path and slack as the top's sign-off)
+and the flat reference stands 0.9 ps after the top's sign-off reference
+at SS (run ``flat-arrivals-121``; "Release 1.2.1", section Arrivals after
+the change). The project's own extraction above read the top's registers
+about 7 ps earlier than the sign-off's parasitics do, and put flat setup
+2.9 ps lower; the balance between the slices and the top is within 0.1 ps
+of the same in both.
