@@ -136,4 +136,7 @@ equal). Excerpt: ``runs/excerpts/readback_release_121.txt``.
 CI
 --
 
-@CI@
+Run ``ci-release-121``: ``.ci/run`` on a clean checkout of ``585f6cc``
+with an empty home folder, on a quiet machine, passed 24 of 24 steps in
+1,114 s (release-12's dry run: 1,136 s). The commit after it fills in the
+README's release commit and this section, and changes no other file.
