@@ -542,16 +542,19 @@ section Resets.
 ===========  =======  ===========  =================================================
 Pin          Domain   Active       Clears
 ===========  =======  ===========  =================================================
-``rst_n``    clk      low, async   the datapath, frames under way and the status
+``rst_n``    clk      low          the datapath, frames under way and the status
                                    counters, but not the register file
-``hresetn``  hclk     low, async   the register file, which returns to its reset
+``hresetn``  hclk     low          the register file, which returns to its reset
                                    values and commits them to the core
 ===========  =======  ===========  =================================================
 
-Each pin is synchronised into its domain in two stages, and the
-synchronised reset is held for 16 cycles of that domain after the pin
-rises. The slices take their reset from a register at the top, so the chip
-sees the two pins alone. The chip can release the two resets in either
+Each pin is asynchronous to its clock and is synchronised into its domain in
+two stages, and the synchronised reset is held for 16 cycles of that domain
+after the pin rises. Every register resets synchronously, so each pin must
+stay low for at least three cycles of its own clock with that clock running.
+A reset during which its clock stands does nothing, and ``hclk`` must
+therefore run while ``hresetn`` is low at power-up. The slices take their
+reset from a register at the top, so the chip sees the two pins alone. The chip can release the two resets in either
 order. After ``rst_n`` is released, the core requests the committed
 configuration from the register file and keeps ``s_axis_tready`` low until
 the set has arrived, so the peak stream stalls until then. The set crosses

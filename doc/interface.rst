@@ -79,8 +79,11 @@ slices may interleave. A frame holds at most 2,048 peaks.
 Format errors. Row beats are placed by their count within the frame. A row
 beat after the 1,024th of its frame is dropped and counts one format error. A
 frame that ends with fewer than 1,024 row beats counts one format error, and
-its missing rows keep what the slab bank held before. A peak that arrives
-before all rows of its frame is processed against the slab bank as it stands.
+its missing rows keep what the slab bank held before. Frame N writes slab
+bank N mod 2. A peak that arrives before all rows of its frame reads each range
+bin either as the bank held it before or as its own frame's row. A core reset
+leaves both banks as they are, whether or not the rows of the frames that it
+drops were placed, and frame 0 after it writes bank 0.
 
 Output stream
 -------------
@@ -98,7 +101,9 @@ Detection beat:
 Bits            Field
 ==============  =========================================================
 ``[12:0]``      refined range, in 1/16 bin, unsigned
+``[15:13]``     reserved, 0
 ``[23:16]``     refined azimuth, in 1/16 beam, unsigned
+``[31:24]``     reserved, 0
 ``[55:32]``     velocity u, two's complement (18 bits, sign-extended)
 ``[63:56]``     reserved, 0
 ``[79:64]``     magnitude m of the peak
@@ -214,7 +219,8 @@ the upper neighbour and 256 - 2W of its own.
   it.
 * Each slice counts at most 255 order errors and 255 overflow errors in a
   frame and holds that value for the rest of the frame. ERR_ORDER and
-  ERR_OVERFLOW add the counts of all slices when the frame's trailer is sent.
+  ERR_OVERFLOW add the counts of all slices when the frame's trailer enters
+  the merger's output stage (section Registers).
 * Record-only peaks are not counted as peaks of the slice. A peak near an
   edge is sent to the neighbour as a record whether or not its own slice
   writes it.
@@ -262,7 +268,8 @@ Slice rate. The peak decoder keeps the last three rows it fetched in the
 frame. A peak needs rows r - 1, r and r + 1, and f is the number of them not
 held, each fetched in one cycle, rows outside the image included. The
 candidate store holds up to 2W list positions [s_lo, s_hi), empty at each
-frame start. For a peak with neighbourhood [p_lo, p_hi):
+frame start. A frame without candidates has n = 0 for every peak. For a peak
+with neighbourhood [p_lo, p_hi):
 
 * when n > 2W, the neighbourhood does not fit the store and is read afresh:
   k = n, and afterwards s_hi = p_hi and s_lo = p_hi - 2W;
@@ -304,15 +311,17 @@ Registers
 ---------
 
 The register file is an AHB-Lite slave on ``hclk``. Every access is a
-32-bit word access, ``ahb_hsize`` is ignored, ``ahb_hresp`` is always OKAY and
-a read of a reserved address returns 0. A write to a read-only or reserved
-address is ignored.
+32-bit word access. ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored, so a
+byte or halfword address reaches the word that holds it. ``ahb_hresp`` is
+always OKAY, and every transfer completes without wait states except one held
+at the end of a fabric reset (section Resets). A read of a reserved address
+returns 0, and a write to a read-only or reserved address is ignored.
 
 =========  ===============  =====  ===============================================  ============
 Address    Name             Type   Fields                                           Reset
 =========  ===============  =====  ===============================================  ============
 0x000      ID               RO     [31:0] 0x52444802, [7:0] is the revision         0x52444802
-0x004      CTRL             WO     [0] COMMIT: write 1 to commit                    ---
+0x004      CTRL             WO     [0] COMMIT: write 1 to commit, reads 0           ---
 0x008      STATUS           RO     [0] COMMIT_BUSY, [1] CORE_READY                  0
 0x010      SCALE_A          RW     [7:0] s for A                                    16
 0x014      SPAN_A           RW     [14:0] S for A                                   2048
@@ -320,9 +329,9 @@ Address    Name             Type   Fields                                       
 0x01C      SPAN_B           RW     [14:0] S for B                                   2304
 0x020      MATCH_GATE       RW     [2:0] Gr, [7:4] Ga, [30:16] Gv                   0x0040_0012
 0x024      SUPP_GATE        RW     [2:0] Hr, [7:4] Ha, [30:16] Hv                   0x0040_0012
-0x030      FRAMES           RO     [15:0] trailers sent                             0
-0x034      PEAKS            RO     [15:0] peak beats taken                          0
-0x038      DETECTIONS       RO     [15:0] detection beats sent                      0
+0x030      FRAMES           RO     [15:0] trailers counted                          0
+0x034      PEAKS            RO     [15:0] peak beats passed to the slices           0
+0x038      DETECTIONS       RO     [15:0] detection beats counted                   0
 0x03C      DROPPED          RO     [15:0] peaks dropped by suppressor or stitcher   0
 0x040      ERR_ORDER        RO     [15:0] order errors                              0
 0x044      ERR_OVERFLOW     RO     [15:0] overflow errors                           0
@@ -340,11 +349,26 @@ Status. The counters live in the core and count from 0 after a core reset.
 FRAMES, PEAKS, DETECTIONS and DROPPED wrap at 65,536. The error counters
 ERR_ORDER, ERR_OVERFLOW and ERR_FORMAT saturate at 65,535 and hold that
 value until the next core reset, so that a count never reads small after
-many errors. The core sends a snapshot of all counters to the register
-file whenever the previous snapshot has been taken, so a read returns values
-at most about 20 ``hclk`` cycles old. CORE_READY is high when the core is out
-of reset and holds a configuration. Counter registers read 0 after a fabric
-reset until the next snapshot arrives.
+many errors.
+
+The distributor counts a peak beat in PEAKS when it passes the beat to its
+slice, so while the slice queues are full up to two taken peak beats are not
+yet counted. It counts a format error in ERR_FORMAT when it drops a row beat
+after the 1,024th, and for a short frame when it passes the frame's end to the
+slices. The merger counts a detection beat in DETECTIONS when the beat enters
+its output stage. When a frame's trailer enters that stage, the merger counts
+it in FRAMES and adds the frame's dropped peaks to DROPPED and its order and
+overflow error sums to ERR_ORDER and ERR_OVERFLOW. The output stage holds at
+most four beats that have not yet left on ``m_axis``.
+
+The core sends a snapshot of all counters to the register file whenever the
+previous snapshot has been taken, so a read returns values at most about 20
+``hclk`` cycles old. The core side of this crossing is not reset by
+``hresetn``, so the first snapshot after a fabric reset can date from before
+that reset. Counter registers read 0 after a fabric reset until that snapshot
+arrives. During a core reset, and until the first snapshot after it, they
+return the last snapshot from before the core reset. CORE_READY is high when
+the core is out of reset and holds a configuration.
 
 Where requests meet:
 
@@ -361,9 +385,15 @@ Where requests meet:
 Resets
 ------
 
-Each reset pin is asserted asynchronously and is synchronised into its own
+Each reset pin is asynchronous to its clock and is synchronised into its own
 domain in two stages. The synchronised reset is held for 16 cycles after the
-pin rises.
+pin rises. Every register resets synchronously, so a reset takes effect only
+while its clock runs. Each pin must stay low for at least three cycles of its
+own clock with that clock running, which covers the two synchroniser stages
+and the start of the 16-cycle hold. If ``hclk`` stands while ``hresetn`` is
+low at power-up, the register file's side of the configuration crossing keeps
+its power-up state, and the core can then take an unreset configuration set
+and accept frames with it.
 
 Core reset (``rst_n`` low, ``hresetn`` high):
 
@@ -392,7 +422,9 @@ Fabric reset (``hresetn`` low, ``rst_n`` high):
   address phase comes in the first cycle after ``hresetn`` rises, or at any
   time before the synchronised reset ends, is held with ``ahb_hreadyout`` low
   in its data phase and is carried out once the register file is out of
-  reset. A write then takes effect and a read returns the reset value.
+  reset. A write then takes effect and a read returns the reset value,
+  except that a read of STATUS returns COMMIT_BUSY 1 and CORE_READY as the
+  core stands.
 
 Both resets together: the core behaves as after a core reset, and the set it
 receives is the default set.
