@@ -73,6 +73,15 @@ package rdh_model_pkg;
     int m;
   } gate_entry_t;
 
+  // where a peak finds a row beat of its frame
+  typedef enum int {
+    READ_FRAME,
+    READ_BANK,
+    READ_EITHER
+  } read_t;
+
+  typedef int outcome_q_t[$];
+
   function automatic config_t default_config();
     config_t c;
     c.scale_a = 16;
@@ -111,6 +120,15 @@ package rdh_model_pkg;
 
   function automatic int clamp(int x, int lo, int hi);
     return imin(imax(x, lo), hi);
+  endfunction
+
+  function automatic bit holds(int values[$], int value);
+    foreach (values[i]) begin
+      if (values[i] == value) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // centred residue, -floor(S/2) <= result < S - floor(S/2)
@@ -189,31 +207,19 @@ package rdh_model_pkg;
     peak_t peaks[$];
     int rows_before = ROW_BEATS;
     int rows_after = 0;
+    // row beats taken ahead of each peak; a peak beyond the list follows all rows_before of them
+    int rows_ahead[$];
     bit noise = 0;
-    // row beats that the frame does not deliver, taken from what its slab bank held before
-    bit kept_beat[ROW_BEATS];
 
     function new(bit chirp_value);
       chirp = chirp_value;
     endfunction
 
-    function bit row_delivered(int r, int a);
-      int beat;
-      beat = 2 * r + a / 8;
-      if (beat < rows_before || kept_beat[beat]) begin
-        return 1;
+    function int rows_ahead_of(int index);
+      if (index < rows_ahead.size()) begin
+        return imin(rows_ahead[index], rows_before);
       end
-      return rows_before >= ROW_BEATS && beat < rows_before + rows_after;
-    endfunction
-
-    function int magnitude(int r, int a);
-      if (r < 0 || r >= BINS || a < 0 || a >= BEAMS) begin
-        return 0;
-      end
-      if (!row_delivered(r, a)) begin
-        $fatal(1, "model: peak reads row %0d beam %0d that its frame does not deliver", r, a);
-      end
-      return image[r][a];
+      return rows_before;
     endfunction
 
     function logic [127:0] row_beat(int index);
@@ -272,6 +278,10 @@ package rdh_model_pkg;
     longint last_out;
     longint trailer_cycle;
     bit droppable;
+    string label;
+    // refinements that an early peak may also take, as range * 256 + azimuth
+    int option_seq[$];
+    int option_refinement[$];
 
     function int outstanding();
       int total;
@@ -359,6 +369,70 @@ package rdh_model_pkg;
       return count;
     endfunction
 
+    // what a peak taken after `ahead` row beats of its frame finds at a row beat: the frame's
+    // row, the word the bank held before, or either while the row is still to come
+    function read_t beat_source(frame_c f, int bank, int ahead, int beat);
+      if (beat < f.rows_before) begin
+        if (beat < ahead) begin
+          return READ_FRAME;
+        end
+        if (bank_known[bank][beat]) begin
+          return READ_EITHER;
+        end
+      end else if (beat >= f.rows_before + f.rows_after && bank_known[bank][beat]) begin
+        return READ_BANK;
+      end
+      $fatal(1, "model: a peak reads row beat %0d, which neither its frame nor the bank fixes", beat);
+      return READ_BANK;
+    endfunction
+
+    // every refined range and azimuth that the rows still to come allow, each row beat read
+    // either way on its own, the frame's rows alone first
+    function outcome_q_t refine(frame_c f, int bank, int ahead, peak_t p);
+      outcome_q_t outcomes;
+      int read_bin[5];
+      int read_beam[5];
+      int read_beat[5];
+      read_t sources[5];
+      int open[$];
+      read_bin = '{p.r - 1, p.r, p.r + 1, p.r, p.r};
+      read_beam = '{p.a, p.a, p.a, p.a - 1, p.a + 1};
+      foreach (read_bin[j]) begin
+        read_beat[j] = -1;
+        if (read_bin[j] >= 0 && read_bin[j] < BINS && read_beam[j] >= 0 && read_beam[j] < BEAMS) begin
+          read_beat[j] = 2 * read_bin[j] + read_beam[j] / 8;
+          sources[j] = beat_source(f, bank, ahead, read_beat[j]);
+          if (sources[j] == READ_EITHER && !holds(open, read_beat[j])) begin
+            open.push_back(read_beat[j]);
+          end
+        end
+      end
+
+      for (int choice = 0; choice < (1 << open.size()); choice++) begin
+        int values[5];
+        int outcome;
+        foreach (read_bin[j]) begin
+          bit from_bank;
+          values[j] = 0;
+          if (read_beat[j] >= 0) begin
+            from_bank = sources[j] == READ_BANK;
+            foreach (open[o]) begin
+              if (open[o] == read_beat[j]) begin
+                from_bank = choice[o];
+              end
+            end
+            values[j] = from_bank ? bank_image[bank][read_beat[j]][read_beam[j]%8] : f.image[read_bin[j]][read_beam[j]];
+          end
+        end
+        outcome = 256 * clamp(16 * p.r + interpolate(values[0], values[1], values[2]), 0, 8191) +
+                  clamp(16 * p.a + interpolate(values[3], values[1], values[4]), 0, 255);
+        if (!holds(outcomes, outcome)) begin
+          outcomes.push_back(outcome);
+        end
+      end
+      return outcomes;
+    endfunction
+
     function expect_c process(frame_c f, config_t cfg);
       expect_c e;
       int s;
@@ -405,17 +479,6 @@ package rdh_model_pkg;
         e.taken_cycle[i] = -1;
       end
 
-      // rows the frame does not deliver keep what its bank held
-      for (int beat = 0; beat < ROW_BEATS; beat++) begin
-        f.kept_beat[beat] = 0;
-        if (beat >= f.rows_before && !f.row_delivered(beat / 2, 8 * (beat % 2)) && bank_known[e.number % 2][beat]) begin
-          f.kept_beat[beat] = 1;
-          for (int b = 0; b < 8; b++) begin
-            f.image[beat/2][8*(beat%2)+b] = bank_image[e.number%2][beat][b];
-          end
-        end
-      end
-
       if (e.no_candidates) begin
         for (int k = 0; k < SLICES; k++) begin
           prev_lo[k].delete();
@@ -459,17 +522,23 @@ package rdh_model_pkg;
         gate_entry_t entry;
         logic [127:0] data;
         record_t rec;
+        outcome_q_t outcomes;
 
         p = f.peaks[i];
         k = p.r / SLICE_BINS;
         base = SLICE_BINS * k;
         e.slice_of[i] = k;
 
-        // refinement
-        refined_range = clamp(16 * p.r + interpolate(f.magnitude(p.r - 1, p.a), f.magnitude(p.r, p.a),
-                                                     f.magnitude(p.r + 1, p.a)), 0, 8191);
-        refined_azimuth = clamp(16 * p.a + interpolate(f.magnitude(p.r, p.a - 1), f.magnitude(p.r, p.a),
-                                                       f.magnitude(p.r, p.a + 1)), 0, 255);
+        // refinement, first from the frame's own rows
+        outcomes = refine(f, e.number % 2, f.rows_ahead_of(i), p);
+        refined_range = outcomes[0] / 256;
+        refined_azimuth = outcomes[0] % 256;
+        if (outcomes.size() > 1) begin
+          foreach (outcomes[j]) begin
+            e.option_seq.push_back(i);
+            e.option_refinement.push_back(outcomes[j]);
+          end
+        end
 
         // neighbourhood in the candidate frame
         c_lo = prev_lo[k].size();

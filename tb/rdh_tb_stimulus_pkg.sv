@@ -105,6 +105,24 @@ package rdh_tb_stimulus_pkg;
     return f;
   endfunction
 
+  // every magnitude 100 but bins 17 to 19, which hold below, 4,000 + 100 ((a + shift) mod 3) and
+  // above in beam a
+  function automatic frame_c ridge_frame(bit chirp, int below, int above, int shift);
+    frame_c f;
+    f = new(chirp);
+    for (int r = 0; r < BINS; r++) begin
+      for (int a = 0; a < BEAMS; a++) begin
+        f.image[r][a] = 100;
+      end
+    end
+    for (int a = 0; a < BEAMS; a++) begin
+      f.image[17][a] = below;
+      f.image[18][a] = 4000 + 100 * ((a + shift) % 3);
+      f.image[19][a] = above;
+    end
+    return f;
+  endfunction
+
   // a track index fixes a beam and a true velocity; with the azimuth gate at 0 a probe finds
   // only the record of the frame before that shares its index
   function automatic int track_velocity(int index);

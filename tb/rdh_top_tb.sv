@@ -328,9 +328,12 @@ module rdh_top_tb;
         fail($sformatf("frame %0d slice %0d: detection of peak %0d overtakes %0d earlier detections", e.number, k,
                        seq, position));
       end
-      if (data !== e.det_q[k][position]) begin
-        fail($sformatf("frame %0d peak %0d: got %s, expected %s", e.number, seq, describe_detection(data),
-                       describe_detection(e.det_q[k][position])));
+      if (!detection_matches(e, seq, data, e.det_q[k][position])) begin
+        fail($sformatf("%sframe %0d peak %0d: got %s, expected %s%s", case_name(e), e.number, seq,
+                       describe_detection(data), describe_detection(e.det_q[k][position]), refinement_options(e, seq)));
+      end
+      if (e.label != "") begin
+        $display("CASE %s: frame %0d peak %0d %s", e.label, e.number, seq, describe_detection(data));
       end
       e.det_q[k].delete(position);
       e.det_seq[k].delete(position);
@@ -356,6 +359,38 @@ module rdh_top_tb;
                e.number, e.chirp, e.peak_count, e.detections, e.dropped, e.resolved_count, cycle);
       void'(exp_q.pop_front());
     end
+  endfunction
+
+  // an early peak may take any refinement that the rows still to come allow
+  function automatic bit detection_matches(expect_c e, int seq, logic [127:0] data, logic [127:0] expected);
+    if (data === expected) begin
+      return 1;
+    end
+    foreach (e.option_seq[i]) begin
+      if (e.option_seq[i] == seq) begin
+        expected[12:0] = 13'(e.option_refinement[i] / 256);
+        expected[23:16] = 8'(e.option_refinement[i] % 256);
+        if (data === expected) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic string refinement_options(expect_c e, int seq);
+    string text;
+    text = "";
+    foreach (e.option_seq[i]) begin
+      if (e.option_seq[i] == seq) begin
+        text = {text, $sformatf(" %0d/%0d", e.option_refinement[i] / 256, e.option_refinement[i] % 256)};
+      end
+    end
+    return (text == "") ? "" : {", or with range/azimuth one of", text};
+  endfunction
+
+  function automatic string case_name(expect_c e);
+    return (e.label == "") ? "" : {"case ", e.label, ": "};
   endfunction
 
   // reset monitors
@@ -447,14 +482,13 @@ module rdh_top_tb;
     expect_c e;
     beat_t beats[$];
     logic [127:0] data;
+    int rows;
     e = model.process(f, core_set);
     exp_q.push_back(e);
     by_id[e.id] = e;
-    for (int i = 0; i < f.rows_before; i++) begin
-      data = (i < ROW_BEATS) ? f.row_beat(i) : {$urandom, $urandom, $urandom, $urandom};
-      beats.push_back(make_beat(e, data, 0, -1, i == 0, f.noise, f.chirp));
-    end
+    rows = 0;
     foreach (f.peaks[j]) begin
+      push_rows(e, f, f.rows_ahead_of(j), rows, beats);
       data = peak_beat(f.peaks[j]);
       if (f.noise) begin
         data[11:9] = 3'($urandom);
@@ -463,6 +497,7 @@ module rdh_top_tb;
       end
       beats.push_back(make_beat(e, data, 1, j, beats.size() == 0, f.noise, f.chirp));
     end
+    push_rows(e, f, f.rows_before, rows, beats);
     for (int i = 0; i < f.rows_after; i++) begin
       beats.push_back(make_beat(e, {$urandom, $urandom, $urandom, $urandom}, 0, -1, beats.size() == 0, f.noise,
                                 f.chirp));
@@ -477,6 +512,16 @@ module rdh_top_tb;
       end
     end
     return e;
+  endfunction
+
+  // row beats of the image up to count, beyond the 1,024th random
+  function automatic void push_rows(expect_c e, frame_c f, int count, ref int rows, ref beat_t beats[$]);
+    logic [127:0] data;
+    while (rows < count) begin
+      data = (rows < ROW_BEATS) ? f.row_beat(rows) : {$urandom, $urandom, $urandom, $urandom};
+      beats.push_back(make_beat(e, data, 0, -1, beats.size() == 0, f.noise, f.chirp));
+      rows++;
+    end
   endfunction
 
   function automatic void release_beats(int count);
@@ -1245,6 +1290,52 @@ module rdh_top_tb;
     end
     wait_idle(60000);
     stretch_period = 0;
+    early_peak_case();
+  endtask
+
+  // bins 17 to 19 hold content X in frame 0 and Z in frame 2 of the same bank; a peak taken after
+  // row beat 2 may find either in each bin, and one after the last row finds Z
+  task automatic early_peak_case();
+    int ranges[$] = '{284, 285, 288, 291, 292};
+    frame_c f;
+    expect_c e;
+    config_t c;
+    config_t saved;
+    int found;
+    int stray;
+    wait_idle();
+    saved = core_set;
+    c = core_set;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    void'(send_frame(ridge_frame(0, 3000, 1000, 0)));
+    void'(send_frame(random_frame(1)));
+    f = ridge_frame(0, 1000, 3000, 1);
+    f.peaks.push_back(make_peak(18, 9, 0, 700));
+    f.peaks.push_back(make_peak(18, 9, 1, 701));
+    f.rows_ahead = '{3, ROW_BEATS};
+    e = send_frame(f);
+    e.label = "peaks before their frame's rows";
+
+    // X gives 284 and Z 291, and a mix of the two bins 288, 285 or 292
+    found = 0;
+    stray = 0;
+    foreach (e.option_seq[i]) begin
+      if (e.option_seq[i] == 0 && e.option_refinement[i] % 256 == 144 && holds(ranges, e.option_refinement[i] / 256)) begin
+        found++;
+      end else begin
+        stray++;
+      end
+    end
+    if (e.det_q[0].size() != 2 || e.det_q[0][0][12:0] != 13'd291 || e.det_q[0][1][12:0] != 13'd291 ||
+        e.det_q[0][1][23:16] != 8'd144 || found != ranges.size() || stray != 0) begin
+      fail($sformatf("model: case %s gives %s and %s, with %0d of the five refinements and %0d others", e.label,
+                     describe_detection(e.det_q[0][0]), describe_detection(e.det_q[0][1]), found, stray));
+    end
+    wait_idle();
+    commit_config(saved);
   endtask
 
   // stated outcomes held against the model itself
@@ -1337,6 +1428,7 @@ module rdh_top_tb;
       void'(send_frame(scene_frame(i[0], targets, 4, core_set)));
       move_targets(targets);
     end
+    record_span_case();
   endtask
 
   function automatic void add_edge_pairs(frame_c f);
@@ -1349,6 +1441,52 @@ module rdh_top_tb;
     peaks.push_back(make_peak(384, 12, -50, 3001));
     arrange(f, peaks, 0);
   endfunction
+
+  // frame B writes records of span 2,304, then both spans become 23,040, ten times that, so
+  // d = 16j folds onto v_c = 0 under every hypothesis and the tie goes to h = 0
+  task automatic record_span_case();
+    int doppler[SLICES] = '{0, 16, -16, 32, -32, 48, -48, 63};
+    frame_c f;
+    expect_c e;
+    config_t c;
+    wait_idle();
+    c = default_config();
+    c.gr = 0;
+    c.ga = 0;
+    c.gv = 0;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    for (int i = 0; i < 2; i++) begin
+      f = random_frame(i[0]);
+      for (int k = 0; k < SLICES; k++) begin
+        f.peaks.push_back(make_peak(SLICE_BINS * k + 10, 0, 0, 1));
+      end
+      void'(send_frame(f));
+    end
+    wait_idle();
+
+    c.scale_a = 144;
+    c.span_a = 23040;
+    c.scale_b = 100;
+    c.span_b = 23040;
+    commit_config(c);
+    f = random_frame(0);
+    for (int k = 0; k < SLICES; k++) begin
+      f.peaks.push_back(make_peak(SLICE_BINS * k + 10, 0, doppler[k], 1));
+    end
+    e = send_frame(f);
+    e.label = "records of a smaller span";
+    for (int k = 0; k < SLICES; k++) begin
+      logic [127:0] data;
+      data = e.det_q[k].size() ? e.det_q[k][0] : '0;
+      if (e.det_q[k].size() != 1 || int'($signed(data[55:32])) != 144 * doppler[k] || data[82:80] != 3'd0 ||
+          data[83] != (k < SLICES - 1)) begin
+        fail($sformatf("model: case records of a smaller span, slice %0d gives %s", k, describe_detection(data)));
+      end
+    end
+  endtask
 
   // core reset in mid-traffic after an odd and an even number of commits
   task automatic test_core_reset();
@@ -1478,6 +1616,76 @@ module rdh_top_tb;
     check_config_registers(default_config());
   endtask
 
+  // frame 2 ends on the first row beat of bin 200, which places beams 0 to 7 of that bin, while
+  // beams 8 to 15 keep the values of frame 0, the last full frame of the bank
+  task automatic short_bin_case();
+    frame_c f;
+    frame_c first;
+    expect_c e;
+    config_t c;
+    config_t saved;
+    logic [31:0] format_before;
+    logic [31:0] format_after;
+    wait_idle();
+    repeat (80) @(posedge hclk);
+    ahb_read(ADDR_ERR_FORMAT, format_before);
+    saved = core_set;
+    c = core_set;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    first = random_frame(0);
+    void'(send_frame(first));
+    void'(send_frame(random_frame(1)));
+    f = random_frame(0);
+    f.rows_before = 2 * 200 + 1;
+    for (int a = 0; a < BEAMS; a++) begin
+      f.image[199][a] = 100;
+      if (a < 8) begin
+        f.image[200][a] = 60000;
+      end
+    end
+    for (int a = 0; a < 8; a++) begin
+      f.peaks.push_back(make_peak(199, a, a - 8, 500 + a));
+    end
+    for (int a = 0; a < BEAMS; a++) begin
+      f.peaks.push_back(make_peak(200, a, a - 8, 600 + a));
+    end
+    e = send_frame(f);
+    e.label = "short frame ending on the first row beat of a bin";
+
+    // bin 200 as stated, held against the model
+    for (int a = 0; a < BEAMS; a++) begin
+      int row[3];
+      int range;
+      int azimuth;
+      logic [127:0] data;
+      for (int j = -1; j <= 1; j++) begin
+        row[j+1] = (a + j < 0 || a + j >= BEAMS) ? 0 : (a + j < 8) ? 60000 : first.image[200][a+j];
+      end
+      range = 16 * 200 + interpolate(100, row[1], first.image[201][a]);
+      azimuth = 16 * a + interpolate(row[0], row[1], row[2]);
+      data = (e.det_q[3].size() == 24) ? e.det_q[3][8+a] : '0;
+      if (data[12:0] != 13'(range) || data[23:16] != 8'(azimuth) || (a == 0 && azimuth != 8)) begin
+        fail($sformatf("model: case %s, beam %0d gives %s, expected range %0d azimuth %0d", e.label, a,
+                       describe_detection(data), range, azimuth));
+      end
+    end
+    if (e.err_format != 1) begin
+      fail($sformatf("model: case %s counts %0d format errors", e.label, e.err_format));
+    end
+
+    wait_idle();
+    repeat (80) @(posedge hclk);
+    ahb_read(ADDR_ERR_FORMAT, format_after);
+    if (format_after !== format_before + 1 || format_after !== 32'(model.total_format)) begin
+      fail($sformatf("case %s: ERR_FORMAT reads %0d after the frame and %0d before it, expected %0d", e.label,
+                     format_after, format_before, model.total_format));
+    end
+    commit_config(saved);
+  endtask
+
   // errors: order, list overflow and format errors, then frames that read the lists they left
   task automatic test_errors();
     frame_c f;
@@ -1581,6 +1789,8 @@ module rdh_top_tb;
       fail($sformatf("model: %0d order and %0d overflow errors, expected 2 and %0d", first.err_order,
                      first.err_overflow, 11 + 10 - EDGE_RECORDS));
     end
+
+    short_bin_case();
 
     // ERR_FORMAT past 65,535: one frame of extra row beats, then a short frame that must not wrap it
     f = random_frame(0);
@@ -2060,11 +2270,11 @@ module rdh_top_tb;
       "frames": watchdog_cycles = 40000;
       "dense": watchdog_cycles = 48000;
       "latency": watchdog_cycles = 6000;
-      "edges": watchdog_cycles = 62000;
-      "commit": watchdog_cycles = 37000;
+      "edges": watchdog_cycles = 69000;
+      "commit": watchdog_cycles = 44000;
       "core_reset": watchdog_cycles = 26000;
       "fabric_reset": watchdog_cycles = 24000;
-      "errors": watchdog_cycles = 150000;
+      "errors": watchdog_cycles = 156000;
       "backpressure": watchdog_cycles = 47000;
       "workload": watchdog_cycles = 20000;
       "ahb": watchdog_cycles = 15000;
