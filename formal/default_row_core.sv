@@ -45,6 +45,14 @@ module default_row_core #(
   logic [1:0]   row_target;
   logic [5:0]   row_address;
   logic [255:0] row_data;
+  logic         half_write;
+  logic         half_parity;
+  logic [1:0]   half_target;
+  logic [5:0]   half_address;
+  logic         row_changed;
+  logic         changed_parity;
+  logic [6:0]   changed_offset;
+  logic [1:0]   bank_busy;
   logic         fetch_valid;
   logic         fetch_parity;
   logic [1:0]   fetch_source;
@@ -67,7 +75,14 @@ module default_row_core #(
     .row_parity     (row_parity),
     .row_target     (row_target),
     .row_address    (row_address),
-    .row_data       (row_data)
+    .row_data       (row_data),
+    .half_write     (half_write),
+    .half_parity    (half_parity),
+    .half_target    (half_target),
+    .half_address   (half_address),
+    .row_changed    (row_changed),
+    .changed_parity (changed_parity),
+    .changed_offset (changed_offset)
   );
 
   rdh_slab u_slab (
@@ -80,6 +95,11 @@ module default_row_core #(
     .row_target    (row_target),
     .row_address   (row_address),
     .row_data      (row_data),
+    .half_write    (half_write),
+    .half_parity   (half_parity),
+    .half_target   (half_target),
+    .half_address  (half_address),
+    .bank_busy     (bank_busy),
     .fetch_valid   (fetch_valid),
     .fetch_parity  (fetch_parity),
     .fetch_source  (fetch_source),
@@ -88,25 +108,29 @@ module default_row_core #(
   );
 
   rdh_peak_decoder u_decoder (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (1'b0),
-    .advance       (advance),
-    .head_advance  (head_advance),
-    .slice_index   (slice_index),
-    .head_valid    (head_valid),
-    .head_first    (head_first),
-    .head_kind     (head_kind),
-    .head_parity   (head_parity),
-    .head_offset   (head_offset),
-    .fetch_valid   (fetch_valid),
-    .fetch_parity  (fetch_parity),
-    .fetch_source  (fetch_source),
-    .fetch_address (fetch_address),
-    .fetched_row   (fetched_row),
-    .extract_beam  (extract_beam),
-    .final_bin     (final_bin),
-    .final_beam    (final_beam)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (1'b0),
+    .advance        (advance),
+    .head_advance   (head_advance),
+    .slice_index    (slice_index),
+    .head_valid     (head_valid),
+    .head_first     (head_first),
+    .head_kind      (head_kind),
+    .head_parity    (head_parity),
+    .head_offset    (head_offset),
+    .row_changed    (row_changed),
+    .changed_parity (changed_parity),
+    .changed_offset (changed_offset),
+    .bank_busy      (bank_busy),
+    .fetch_valid    (fetch_valid),
+    .fetch_parity   (fetch_parity),
+    .fetch_source   (fetch_source),
+    .fetch_address  (fetch_address),
+    .fetched_row    (fetched_row),
+    .extract_beam   (extract_beam),
+    .final_bin      (final_bin),
+    .final_beam     (final_beam)
   );
 
   // the reset is low for the first two rising edges of clk; after that it

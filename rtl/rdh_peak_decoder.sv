@@ -13,6 +13,11 @@ module rdh_peak_decoder (
   input  logic [5:0]        head_offset,
   output logic              decoder_last,
 
+  input  logic              row_changed,
+  input  logic              changed_parity,
+  input  logic [6:0]        changed_offset,
+  input  logic [1:0]        bank_busy,
+
   output logic              fetch_valid,
   output logic              fetch_parity,
   output logic [1:0]        fetch_source,
@@ -71,7 +76,11 @@ module rdh_peak_decoder (
   logic [2:0]       pending_now;
   logic [2:0]       fetch_role;
   logic             fetch_any;
+  logic             fetch_taken;
+  logic [2:0]       taken_role;
   logic [6:0]       fetch_offset;
+  logic [2:0]       stale;
+  logic [2:0]       tag_next;
 
   assign peak_head = head_valid && head_kind == KIND_PEAK;
   assign start_head = head_valid && head_first && head_kind == KIND_START;
@@ -100,7 +109,11 @@ module rdh_peak_decoder (
     endcase
   end
 
-  assign fetch_valid = head_advance && fetch_any;
+  // a fetch that meets a write or merge of its bank stays pending for a
+  // later cycle, like a miss
+  assign fetch_taken = fetch_any && !bank_busy[head_parity];
+  assign taken_role = fetch_taken ? fetch_role : 3'd0;
+  assign fetch_valid = head_advance && fetch_taken;
   assign fetch_parity = head_parity;
   assign fetch_address = fetch_offset[5:0];
 
@@ -114,28 +127,48 @@ module rdh_peak_decoder (
     end
   end
 
-  always_ff @(posedge head_clk) begin
+  // a write of a cached row retires its tag at once, also while the head
+  // waits, and a hit in the cycle of the write belongs to a peak that
+  // arrived before that row beat
+  for (genvar slot = 0; slot < 3; slot++) begin : g_stale
+    assign stale[slot] = row_changed && changed_parity == head_parity && tag_offset[slot] == changed_offset;
+  end
+
+  always_comb begin
+    tag_next = tag_valid;
+    if (head_advance && fetch_taken) begin
+      tag_next[replace] = 1'b1;
+    end
+    tag_next = tag_next & ~stale;
+    if (head_advance && start_head) begin
+      tag_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
-      replace <= '0;
-      pending <= '0;
-      previous_fetch <= 1'b0;
     end else begin
-      if (start_head) begin
-        tag_valid <= '0;
-      end else if (fetch_any) begin
-        tag_valid[replace] <= 1'b1;
-      end
-      if (fetch_any) begin
-        replace <= replace == 2'd2 ? 2'd0 : replace + 2'd1;
-      end
-      pending <= peak_head ? pending_now & ~fetch_role : 3'd0;
-      previous_fetch <= fetch_any;
+      tag_valid <= tag_next;
     end
   end
 
   always_ff @(posedge head_clk) begin
-    if (fetch_any) begin
+    if (!rst_n) begin
+      replace <= '0;
+      pending <= '0;
+      previous_fetch <= 1'b0;
+    end else begin
+      if (fetch_taken) begin
+        replace <= replace == 2'd2 ? 2'd0 : replace + 2'd1;
+      end
+      pending <= peak_head ? pending_now & ~taken_role : 3'd0;
+      previous_fetch <= fetch_taken;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (fetch_taken) begin
       tag_offset[replace] <= fetch_offset;
       previous_role <= fetch_role;
       previous_slot <= replace;

@@ -9,10 +9,13 @@ module rdh_residue_matcher #(
 
   input  logic              config_written,
   input  logic              config_parity,
+  input  logic [1:0][7:0]   config_scale,
   input  logic [1:0][14:0]  config_span,
   input  logic [1:0][2:0]   config_match_range,
   input  logic [1:0][3:0]   config_match_beam,
   input  logic [1:0][14:0]  config_match_velocity,
+  output logic [1:0][7:0]   scale_ratio,
+  output logic [1:0]        constants_ready,
 
   input  logic              head_valid,
   input  logic              head_first,
@@ -21,6 +24,7 @@ module rdh_residue_matcher #(
   input  logic [8:0]        head_bin,
   input  logic [3:0]        head_beam,
   input  logic [15:0]       head_velocity,
+  input  logic [7:0]        head_quotient,
   input  logic [8:0]        head_low,
   input  logic [8:0]        head_high,
   input  logic [7:0]        head_low_address,
@@ -79,104 +83,182 @@ module rdh_residue_matcher #(
   );
 
   // frame constants
-  // w1 = cmod(S, So) and w2 = cmod(2 S, So) for a frame and the frame before
-  // it, in the two cycles after the frame start's configuration is written
-  logic              reduce_valid;
-  logic              reduce_parity;
-  logic [14:0]       reduce_other;
-  logic [14:0]       reduce_upper;
-  logic [13:0]       reduce_lower;
-  logic [15:0]       reduce_first;
+  // per set: So with the bounds of its centred range, mu = floor(128 s / So),
+  // w1 = cmod(S, So) and w2 = cmod(2 S, So)
   logic [1:0][14:0]  other_span;
   logic [1:0][14:0]  other_upper;
   logic [1:0][13:0]  other_lower;
-  logic [1:0][15:0]  fold_one;
-  logic [1:0][15:0]  fold_two;
+  logic [1:0][7:0]   ratio;
+  logic [1:0][14:0]  fold_one;
+  logic [1:0][14:0]  fold_two;
+  logic [1:0]        ready;
 
-  logic [14:0] own_span;
   logic [14:0] previous_span;
-  logic [14:0] previous_upper;
-  logic [16:0] span_less;
-  logic [15:0] span_less_twice;
-  logic [15:0] first_fold;
-  logic [16:0] double_fold;
-  logic [15:0] second_fold;
 
-  assign own_span = config_span[config_parity];
   assign previous_span = config_span[!config_parity];
-  assign previous_upper = previous_span - {1'b0, previous_span[14:1]};
-  assign span_less = {2'b00, own_span} - {2'b00, previous_span};
-  assign span_less_twice = {1'b0, own_span} - {previous_span, 1'b0};
 
-  always_comb begin
-    if (own_span < previous_upper) begin
-      first_fold = {1'b0, own_span};
-    end else if ($signed(span_less) < $signed({2'b00, previous_upper})) begin
-      first_fold = span_less[15:0];
-    end else begin
-      first_fold = span_less_twice;
+  for (genvar set = 0; set < 2; set++) begin : g_other
+    logic        other_clk;
+    logic [14:0] span;
+    logic [14:0] upper;
+
+    rdh_clock_gate u_other_gate (
+      .clk       (clk),
+      .enable    (config_written && config_parity == 1'(set)),
+      .scan_en   (scan_en),
+      .gated_clk (other_clk)
+    );
+
+    always_ff @(posedge other_clk) begin
+      span <= previous_span;
+      upper <= previous_span - {1'b0, previous_span[14:1]};
     end
+
+    assign other_span[set] = span;
+    assign other_upper[set] = upper;
+    assign other_lower[set] = span[14:1];
   end
 
-  assign double_fold = {reduce_first, 1'b0};
+  // divider
+  // restoring division by So, one quotient bit a cycle, of 128 s for mu and
+  // of S for its remainder; the steps after the eighth centre the remainder
+  // and take one more bit for 2 S. A shifted remainder stays below 2 So, so
+  // its difference with So fits 16 bits with the sign on top
+  localparam logic [3:0] STEP_CENTRE = 4'd9;
+  localparam logic [3:0] STEP_WRITE = 4'd10;
 
-  always_comb begin
-    if ($signed(double_fold) >= $signed({2'b00, reduce_upper})) begin
-      second_fold = 16'(double_fold - {2'b00, reduce_other});
-    end else if ($signed(double_fold) < -$signed({3'b000, reduce_lower})) begin
-      second_fold = 16'(double_fold + {2'b00, reduce_other});
-    end else begin
-      second_fold = double_fold[15:0];
-    end
-  end
+  logic [3:0]  divide_step;
+  logic        divide_pending;
+  logic        divide_parity;
+  logic [14:0] scale_remainder;
+  logic [7:0]  scale_bits;
+  logic [14:0] span_remainder;
+  logic [7:0]  span_bits;
+
+  logic        divide_clk;
+  logic        finishing;
+  logic        busy;
+  logic        request_start;
+  logic        pending_start;
+  logic        start_parity;
+  logic [7:0]  start_scale;
+  logic [14:0] start_span;
+  logic [14:0] divisor;
+  logic [14:0] divisor_upper;
+  logic [15:0] scale_shifted;
+  logic [15:0] scale_less;
+  logic [14:0] scale_next;
+  logic [15:0] span_shifted;
+  logic [15:0] span_less;
+  logic [14:0] span_next;
+  logic [14:0] centred;
+
+  assign finishing = divide_step == STEP_WRITE;
+  assign busy = divide_step != 4'd0 && !finishing;
+  assign request_start = config_written && (!busy || config_parity == divide_parity);
+  assign pending_start = finishing && divide_pending && !request_start;
+  assign start_parity = request_start ? config_parity : !divide_parity;
+  assign start_scale = config_scale[start_parity];
+  assign start_span = config_span[start_parity];
+
+  // So is captured with the request, one cycle before the first step needs it
+  assign divisor = other_span[divide_parity];
+  assign divisor_upper = other_upper[divide_parity];
+
+  assign scale_shifted = {scale_remainder, scale_bits[7]};
+  assign scale_less = scale_shifted - {1'b0, divisor};
+  assign scale_next = scale_less[15] ? scale_shifted[14:0] : scale_less[14:0];
+  assign span_shifted = {span_remainder, span_bits[7]};
+  assign span_less = span_shifted - {1'b0, divisor};
+  assign span_next = span_less[15] ? span_shifted[14:0] : span_less[14:0];
+  assign centred = span_remainder >= divisor_upper ? span_remainder - divisor : span_remainder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reduce_valid <= 1'b0;
+      divide_step <= 4'd0;
+      divide_pending <= 1'b0;
+      ready <= 2'b00;
     end else begin
-      reduce_valid <= config_written;
+      if (request_start || pending_start) begin
+        divide_step <= 4'd1;
+      end else if (finishing) begin
+        divide_step <= 4'd0;
+      end else if (busy) begin
+        divide_step <= divide_step + 4'd1;
+      end
+      if (request_start) begin
+        divide_pending <= divide_pending && config_parity == divide_parity;
+      end else if (pending_start) begin
+        divide_pending <= 1'b0;
+      end else if (config_written) begin
+        divide_pending <= 1'b1;
+      end
+      for (int set = 0; set < 2; set++) begin
+        if (config_written && config_parity == 1'(set)) begin
+          ready[set] <= 1'b0;
+        end else if (finishing && divide_parity == 1'(set)) begin
+          ready[set] <= 1'b1;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (config_written) begin
-      reduce_parity <= config_parity;
-      reduce_other <= previous_span;
-      reduce_upper <= previous_upper;
-      reduce_lower <= previous_span[14:1];
-      reduce_first <= first_fold;
+  rdh_clock_gate u_divide_gate (
+    .clk       (clk),
+    .enable    (request_start || pending_start || busy),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (request_start || pending_start) begin
+      divide_parity <= start_parity;
+      scale_remainder <= {8'd0, start_scale[7:1]};
+      scale_bits <= {start_scale[0], 7'd0};
+      span_remainder <= {8'd0, start_span[14:8]};
+      span_bits <= start_span[7:0];
+    end else begin
+      if (divide_step == STEP_CENTRE) begin
+        scale_remainder <= centred;
+      end else begin
+        scale_remainder <= scale_next;
+        scale_bits <= {scale_bits[6:0], !scale_less[15]};
+      end
+      span_remainder <= span_next;
+      span_bits <= {span_bits[6:0], 1'b0};
     end
   end
 
   for (genvar set = 0; set < 2; set++) begin : g_constants
     logic        constants_clk;
-    logic [14:0] span;
-    logic [14:0] upper;
-    logic [13:0] lower;
-    logic [15:0] one;
-    logic [15:0] two;
+    logic [7:0]  quotient;
+    logic [14:0] one;
+    logic [14:0] two;
 
     rdh_clock_gate u_constants_gate (
       .clk       (clk),
-      .enable    (reduce_valid && reduce_parity == 1'(set)),
+      .enable    (finishing && divide_parity == 1'(set)),
       .scan_en   (scan_en),
       .gated_clk (constants_clk)
     );
 
     always_ff @(posedge constants_clk) begin
-      span <= reduce_other;
-      upper <= reduce_upper;
-      lower <= reduce_lower;
-      one <= reduce_first;
-      two <= second_fold;
+      quotient <= scale_bits;
+      one <= scale_remainder;
+      two <= centred;
     end
 
-    assign other_span[set] = span;
-    assign other_upper[set] = upper;
-    assign other_lower[set] = lower;
+    assign ratio[set] = quotient;
     assign fold_one[set] = one;
     assign fold_two[set] = two;
   end
+
+  // a request clears its set's flag one cycle late, so it is masked here
+  for (genvar set = 0; set < 2; set++) begin : g_ready
+    assign constants_ready[set] = ready[set] && !(config_written && config_parity == 1'(set));
+  end
+
+  assign scale_ratio = ratio;
 
   // candidate store state
   logic              peak_head;
@@ -319,23 +401,72 @@ module rdh_residue_matcher #(
   end
 
   // per-peak values, first stage
-  // x = v + w for the five folds, with the compare that decides the fold
-  // back into the centred range of the candidate span
+  // x = v - q So + w for the five folds, modulo 2^17; q So comes within So of
+  // v, so x needs at most one fold back into the centred range at x1
+  logic [14:0]                 head_span;
+  logic [16:0]                 head_fold_one;
+  logic [16:0]                 head_fold_two;
+  logic [8:0][16:0]            product_row;
+  logic [16:0]                 shared_sum;
+  logic [16:0]                 shared_carry;
   logic [HYPOTHESES-1:0][16:0] head_sum;
-  logic [HYPOTHESES-1:0]       head_above;
-  logic [HYPOTHESES-1:0]       head_below;
-  logic [16:0]                 head_fold [HYPOTHESES];
 
-  assign head_fold[0] = -17'($signed(fold_two[head_parity]));
-  assign head_fold[1] = -17'($signed(fold_one[head_parity]));
-  assign head_fold[2] = 17'd0;
-  assign head_fold[3] = 17'($signed(fold_one[head_parity]));
-  assign head_fold[4] = 17'($signed(fold_two[head_parity]));
+  assign head_span = other_span[head_parity];
+  assign head_fold_one = 17'($signed(fold_one[head_parity]));
+  assign head_fold_two = 17'($signed(fold_two[head_parity]));
 
+  function automatic logic [1:0][16:0] compress(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    logic [15:0] majority;
+    majority = (a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]);
+    return {majority[15:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  // -q So as seven inverted rows and one positive row for the sign bit, with
+  // the seven increments in the free low bits of the sign row
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_product_row
+    assign product_row[bit_index] = ~(17'(head_quotient[bit_index] ? head_span : 15'd0) << bit_index);
+  end
+
+  assign product_row[7] = (17'(head_quotient[7] ? head_span : 15'd0) << 7) | 17'd7;
+  assign product_row[8] = 17'($signed(head_velocity));
+
+  // carry-save tree
+  logic [1:0][16:0] level_one [3];
+  logic [1:0][16:0] level_two [2];
+  logic [1:0][16:0] level_three;
+  logic [1:0][16:0] level_four;
+
+  assign level_one[0] = compress(product_row[0], product_row[1], product_row[2]);
+  assign level_one[1] = compress(product_row[3], product_row[4], product_row[5]);
+  assign level_one[2] = compress(product_row[6], product_row[7], product_row[8]);
+  assign level_two[0] = compress(level_one[0][0], level_one[0][1], level_one[1][0]);
+  assign level_two[1] = compress(level_one[1][1], level_one[2][0], level_one[2][1]);
+  assign level_three = compress(level_two[0][0], level_two[0][1], level_two[1][0]);
+  assign level_four = compress(level_three[0], level_three[1], level_two[1][1]);
+  assign shared_sum = level_four[0];
+  assign shared_carry = level_four[1];
+
+  // final adder per fold; -w is ~w with its increment in the carry's free bit
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_head_sum
-    assign head_sum[h] = 17'($signed(head_velocity)) + head_fold[h];
-    assign head_above[h] = $signed(head_sum[h]) >= $signed({2'b00, other_upper[head_parity]});
-    assign head_below[h] = $signed(head_sum[h]) < -$signed({3'b000, other_lower[head_parity]});
+    if (h == 2) begin : g_zero
+      assign head_sum[h] = shared_sum + shared_carry;
+    end else begin : g_fold
+      logic [16:0]      fold;
+      logic [1:0][16:0] merged;
+
+      if (h == 0) begin : g_minus_two
+        assign fold = ~head_fold_two;
+      end else if (h == 1) begin : g_minus_one
+        assign fold = ~head_fold_one;
+      end else if (h == 3) begin : g_plus_one
+        assign fold = head_fold_one;
+      end else begin : g_plus_two
+        assign fold = head_fold_two;
+      end
+
+      assign merged = compress(shared_sum, shared_carry, fold);
+      assign head_sum[h] = merged[0] + (merged[1] | 17'(h < 2));
+    end
   end
 
   // slot commands and per-peak values through the stages
@@ -348,8 +479,6 @@ module rdh_residue_matcher #(
   logic [2:1][5:0]               stage_beam_low;
   logic [2:1][5:0]               stage_beam_high;
   logic [HYPOTHESES-1:0][16:0]   sum_x1;
-  logic [HYPOTHESES-1:0]         above_x1;
-  logic [HYPOTHESES-1:0]         below_x1;
   logic [HYPOTHESES-1:0][15:0]   target_x2;
 
   always_ff @(posedge pipe_clk) begin
@@ -369,19 +498,21 @@ module rdh_residue_matcher #(
     stage_beam_low <= {stage_beam_low[1], {2'b00, head_beam} - 6'(config_match_beam[head_parity])};
     stage_beam_high <= {stage_beam_high[1], {2'b00, head_beam} + 6'(config_match_beam[head_parity])};
     sum_x1 <= head_sum;
-    above_x1 <= head_above;
-    below_x1 <= head_below;
   end
 
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_target
     logic [16:0] span;
+    logic        above;
+    logic        below;
 
     assign span = {2'b00, other_span[parity_x1]};
+    assign above = $signed(sum_x1[h]) >= $signed({2'b00, other_upper[parity_x1]});
+    assign below = $signed(sum_x1[h]) < -$signed({3'b000, other_lower[parity_x1]});
 
     always_ff @(posedge pipe_clk) begin
-      if (above_x1[h]) begin
+      if (above) begin
         target_x2[h] <= 16'(sum_x1[h] - span);
-      end else if (below_x1[h]) begin
+      end else if (below) begin
         target_x2[h] <= 16'(sum_x1[h] + span);
       end else begin
         target_x2[h] <= sum_x1[h][15:0];

@@ -42,6 +42,14 @@ module rdh_slice #(
   logic [1:0]          row_target;
   logic [5:0]          row_address;
   logic [255:0]        row_data;
+  logic                half_write;
+  logic                half_parity;
+  logic [1:0]          half_target;
+  logic [5:0]          half_address;
+  logic                row_changed;
+  logic                changed_parity;
+  logic [6:0]          changed_offset;
+  logic [1:0]          bank_busy;
 
   logic                config_written;
   logic                config_parity;
@@ -83,6 +91,7 @@ module rdh_slice #(
   logic [8:0]          head_bin;
   logic [3:0]          head_beam;
   logic [15:0]         head_velocity;
+  logic [7:0]          head_quotient;
   logic [8:0]          head_low;
   logic [8:0]          head_high;
   logic [7:0]          head_low_address;
@@ -104,6 +113,9 @@ module rdh_slice #(
   logic [15:0]         magnitude_x6;
   logic [11:0]         sequence_x6;
   logic [11:0]         wait_x6;
+
+  logic [1:0][7:0]     scale_ratio;
+  logic [1:0]          constants_ready;
 
   logic [7:0]          candidate_low_count;
   logic [7:0]          candidate_own_count;
@@ -157,6 +169,13 @@ module rdh_slice #(
     .row_target               (row_target),
     .row_address              (row_address),
     .row_data                 (row_data),
+    .half_write               (half_write),
+    .half_parity              (half_parity),
+    .half_target              (half_target),
+    .half_address             (half_address),
+    .row_changed              (row_changed),
+    .changed_parity           (changed_parity),
+    .changed_offset           (changed_offset),
     .config_written           (config_written),
     .config_parity            (config_parity),
     .config_scale             (config_scale),
@@ -197,6 +216,9 @@ module rdh_slice #(
     .entry_wait          (entry_wait),
     .pop                 (pop),
     .config_scale        (config_scale),
+    .config_no_candidates (config_no_candidates),
+    .scale_ratio         (scale_ratio),
+    .constants_ready     (constants_ready),
     .lookup_low          (lookup_low),
     .lookup_high         (lookup_high),
     .lookup_low_address  (lookup_low_address),
@@ -212,6 +234,7 @@ module rdh_slice #(
     .head_bin            (head_bin),
     .head_beam           (head_beam),
     .head_velocity       (head_velocity),
+    .head_quotient       (head_quotient),
     .head_low            (head_low),
     .head_high           (head_high),
     .head_low_address    (head_low_address),
@@ -276,6 +299,11 @@ module rdh_slice #(
     .row_target    (row_target),
     .row_address   (row_address),
     .row_data      (row_data),
+    .half_write    (half_write),
+    .half_parity   (half_parity),
+    .half_target   (half_target),
+    .half_address  (half_address),
+    .bank_busy     (bank_busy),
     .fetch_valid   (fetch_valid),
     .fetch_parity  (fetch_parity),
     .fetch_source  (fetch_source),
@@ -284,28 +312,32 @@ module rdh_slice #(
   );
 
   rdh_peak_decoder u_decoder (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .advance       (advance),
-    .head_advance  (head_advance),
-    .slice_index   (slice_index),
-    .head_valid    (head_valid),
-    .head_first    (head_first),
-    .head_kind     (head_kind),
-    .head_parity   (head_parity),
-    .head_offset   (head_bin[5:0]),
-    .decoder_last  (decoder_last),
-    .fetch_valid   (fetch_valid),
-    .fetch_parity  (fetch_parity),
-    .fetch_source  (fetch_source),
-    .fetch_address (fetch_address),
-    .fetched_row   (fetched_row),
-    .extract_beam  (beam_x2),
-    .final_bin     (bin_x6),
-    .final_beam    (beam_x6),
-    .refined_range (refined_range),
-    .refined_beam  (refined_beam)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .advance        (advance),
+    .head_advance   (head_advance),
+    .slice_index    (slice_index),
+    .head_valid     (head_valid),
+    .head_first     (head_first),
+    .head_kind      (head_kind),
+    .head_parity    (head_parity),
+    .head_offset    (head_bin[5:0]),
+    .decoder_last   (decoder_last),
+    .row_changed    (row_changed),
+    .changed_parity (changed_parity),
+    .changed_offset (changed_offset),
+    .bank_busy      (bank_busy),
+    .fetch_valid    (fetch_valid),
+    .fetch_parity   (fetch_parity),
+    .fetch_source   (fetch_source),
+    .fetch_address  (fetch_address),
+    .fetched_row    (fetched_row),
+    .extract_beam   (beam_x2),
+    .final_bin      (bin_x6),
+    .final_beam     (beam_x6),
+    .refined_range  (refined_range),
+    .refined_beam   (refined_beam)
   );
 
   rdh_residue_matcher #(
@@ -318,10 +350,13 @@ module rdh_slice #(
     .head_advance          (head_advance),
     .config_written        (config_written),
     .config_parity         (config_parity),
+    .config_scale          (config_scale),
     .config_span           (config_span),
     .config_match_range    (config_match_range),
     .config_match_beam     (config_match_beam),
     .config_match_velocity (config_match_velocity),
+    .scale_ratio           (scale_ratio),
+    .constants_ready       (constants_ready),
     .head_valid            (head_valid),
     .head_first            (head_first),
     .head_kind             (head_kind),
@@ -329,6 +364,7 @@ module rdh_slice #(
     .head_bin              (head_bin),
     .head_beam             (head_beam),
     .head_velocity         (head_velocity),
+    .head_quotient         (head_quotient),
     .head_low              (head_low),
     .head_high             (head_high),
     .head_low_address      (head_low_address),

@@ -17,6 +17,9 @@ module rdh_slice_head (
   output logic                pop,
 
   input  logic [1:0][7:0]     config_scale,
+  input  logic [1:0]          config_no_candidates,
+  input  logic [1:0][7:0]     scale_ratio,
+  input  logic [1:0]          constants_ready,
 
   input  logic [8:0]          lookup_low,
   input  logic [8:0]          lookup_high,
@@ -35,6 +38,7 @@ module rdh_slice_head (
   output logic [8:0]          head_bin,
   output logic [3:0]          head_beam,
   output logic [15:0]         head_velocity,
+  output logic [7:0]          head_quotient,
   output logic [8:0]          head_low,
   output logic [8:0]          head_high,
   output logic [7:0]          head_low_address,
@@ -58,6 +62,7 @@ module rdh_slice_head (
   output logic [11:0]         wait_x6
 );
 
+  localparam logic [1:0] KIND_START = 2'd0;
   localparam logic [1:0] KIND_PEAK = 2'd1;
   localparam logic [1:0] KIND_END = 2'd3;
 
@@ -87,15 +92,25 @@ module rdh_slice_head (
   );
 
   // head entry
+  // a frame start with candidates stays at the head until the matcher's
+  // constants for its set are written
+  logic        start_wait;
   logic        head_last;
   logic [15:0] entry_velocity;
+  logic [14:0] entry_rounded;
+  logic [7:0]  entry_quotient;
   logic [15:0] head_magnitude;
   logic [11:0] head_sequence;
   logic [11:0] head_wait;
 
-  assign head_last = head_valid && (head_kind != KIND_PEAK || (decoder_last && matcher_last));
+  assign start_wait = head_kind == KIND_START && !constants_ready[head_parity] && !config_no_candidates[head_parity];
+  assign head_last = head_valid && !start_wait && (head_kind != KIND_PEAK || (decoder_last && matcher_last));
   assign pop = head_advance && entry_valid && (!head_valid || head_last);
   assign entry_velocity = 16'($signed(entry_doppler) * $signed({1'b0, config_scale[entry_parity]}));
+
+  // q = round(d mu / 128), within one of v / So
+  assign entry_rounded = 15'($signed(entry_doppler) * $signed({1'b0, scale_ratio[entry_parity]}) + 15'sd64);
+  assign entry_quotient = 8'(entry_rounded >> 7);
 
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
@@ -113,6 +128,7 @@ module rdh_slice_head (
     head_bin <= entry_bin;
     head_beam <= entry_beam;
     head_velocity <= entry_velocity;
+    head_quotient <= entry_quotient;
     head_magnitude <= entry_magnitude;
     head_sequence <= entry_sequence;
     head_wait <= entry_wait;

@@ -20,6 +20,15 @@ module rdh_slice_ingress (
   output logic [5:0]        row_address,
   output logic [255:0]      row_data,
 
+  output logic              half_write,
+  output logic              half_parity,
+  output logic [1:0]        half_target,
+  output logic [5:0]        half_address,
+
+  output logic              row_changed,
+  output logic              changed_parity,
+  output logic [6:0]        changed_offset,
+
   output logic              config_written,
   output logic              config_parity,
   output logic [1:0][7:0]   config_scale,
@@ -105,32 +114,83 @@ module rdh_slice_ingress (
     .gated_clk (stage_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    row_low_half <= data_q;
-  end
-
   // row target
-  logic own_row;
-  logic low_halo_row;
-  logic high_halo_row;
+  logic       own_row;
+  logic       low_halo_row;
+  logic       high_halo_row;
+  logic       stored_row;
+  logic [1:0] beat_target;
 
   assign own_row = beat_bin[8:6] == slice_index;
   assign low_halo_row = slice_index != 3'd0 && beat_bin[8:6] == slice_index - 3'd1 && beat_bin[5:0] == 6'd63;
   assign high_halo_row = slice_index != 3'd7 && beat_bin[8:6] == slice_index + 3'd1 && beat_bin[5:0] == 6'd0;
-
-  assign row_write = row_beat && tag_q[0] && (own_row || low_halo_row || high_halo_row);
-  assign row_parity = parity_q;
-  assign row_address = beat_bin[5:0];
-  assign row_data = {data_q, row_low_half};
+  assign stored_row = own_row || low_halo_row || high_halo_row;
 
   always_comb begin
     if (low_halo_row) begin
-      row_target = TARGET_LOW;
+      beat_target = TARGET_LOW;
     end else if (high_halo_row) begin
-      row_target = TARGET_HIGH;
+      beat_target = TARGET_HIGH;
     end else begin
-      row_target = TARGET_OWN;
+      beat_target = TARGET_OWN;
     end
+  end
+
+  // staged first half
+  logic       staged;
+  logic       staged_parity;
+  logic [1:0] staged_target;
+  logic [5:0] staged_address;
+
+  always_ff @(posedge stage_clk) begin
+    row_low_half <= data_q;
+    staged_parity <= parity_q;
+    staged_target <= beat_target;
+    staged_address <= beat_bin[5:0];
+  end
+
+  // a frame that ends after the first beat of a bin leaves that half staged,
+  // so the next beat that is not a row places it before a later peak can
+  // read the slab
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else if (stage_enable) begin
+      staged <= stored_row;
+    end else if (row_write || half_write) begin
+      staged <= 1'b0;
+    end
+  end
+
+  // whole and half rows
+  logic arrival;
+
+  assign row_write = row_beat && tag_q[0] && stored_row;
+  assign row_parity = parity_q;
+  assign row_target = beat_target;
+  assign row_address = beat_bin[5:0];
+  assign row_data = {data_q, row_low_half};
+
+  assign half_write = staged && arrival;
+  assign half_parity = staged_parity;
+  assign half_target = staged_target;
+  assign half_address = staged_address;
+
+  // the decoder's tags name the halo rows by their offset from the slice
+  logic [1:0] changed_target;
+  logic [5:0] changed_address;
+
+  assign row_changed = row_write || half_write;
+  assign changed_parity = half_write ? staged_parity : parity_q;
+  assign changed_target = half_write ? staged_target : beat_target;
+  assign changed_address = half_write ? staged_address : beat_bin[5:0];
+
+  always_comb begin
+    case (changed_target)
+      TARGET_LOW: changed_offset = 7'h7f;
+      TARGET_HIGH: changed_offset = 7'd64;
+      default: changed_offset = {1'b0, changed_address};
+    endcase
   end
 
   // configuration sets
@@ -194,7 +254,6 @@ module rdh_slice_ingress (
   end
 
   // entry from the port registers
-  logic               arrival;
   logic [1:0]         arrival_kind;
   logic [ENTRY_W-1:0] arrival_entry;
 
