@@ -1,4 +1,4 @@
-# the grade's ECO stage on a routed level
+# ECO stage on a routed level
 # The level's eco.tcl sets top_layer, fillers and eco_markers and has read the
 # routed database with both corners. Parasitics are extracted from the routed wires
 # and read for each corner. Where setup at the slow corner or hold at the fast
@@ -12,6 +12,7 @@
 # no marker passes through unchanged.
 set build $::env(FLOW_BUILD)
 set block [ord::get_db_block]
+if {![info exists eco_hold_buffer]} { set eco_hold_buffer BUFx2_ASAP7_75t_SL }
 
 proc eco_parasitics {} {
   global platform build
@@ -103,7 +104,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
     if {$setup < $eco_hold_margin - $hold + 15.0} continue
     incr mended
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+    insert_buffer -buffer_cell $eco_hold_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
       -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
   }
   puts "eco: $mended hold misses mended at their data pins"

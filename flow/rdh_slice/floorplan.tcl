@@ -7,11 +7,11 @@ link_design $design
 swap_scan_flops scan_en
 
 # outline
-# the core holds the scan netlist's cells, grown by the 4.4% that the last
-# placement measured from the scan netlist to its repaired state with taps,
-# and the SRAMs, at the 52% utilization of a routed slice; the die adds four
-# rows and twenty sites of inset on every side so that the north pins clear
-# the row ends
+# the sized outline holds the scan netlist's cells, grown by the 4.4% that
+# the last placement measured from the scan netlist to its repaired state
+# with taps, and the SRAMs, at the 52% utilization of a routed slice; the die
+# adds four rows and twenty sites of inset on every side so that the north
+# pins clear the row ends
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
 set sram_area 0.0
@@ -23,8 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set growth 1.044
 set inset_x 1.08
 set inset_y 1.08
-set side [expr {0.1 * ceil(10 * (sqrt(($growth * $cell_area + $sram_area) / 0.52) + 2 * $inset_x))}]
-puts [format "outline: %.0f um2 of cells and %.0f um2 of SRAM give a %.1f um square" $cell_area $sram_area $side]
+set sized [expr {0.1 * ceil(10 * (sqrt(($growth * $cell_area + $sram_area) / 0.52) + 2 * $inset_x))}]
+puts [format "outline: %.0f um2 of cells and %.0f um2 of SRAM give a %.1f um square" $cell_area $sram_area $sized]
+# the outline stays frozen at 142.2 um square, which the slice macro's place
+# at the top and the die-area goal hold
+set side 142.2
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side $side] \
   -core_area [list $inset_x $inset_y [expr {$side - $inset_x}] [expr {$side - $inset_y}]]

@@ -11,10 +11,8 @@ set eco_setup_margin 5
 # the input ports where this stage's extraction read +7.2 ps, so the stage
 # aims 10 ps to leave the grade's +5 ps
 set eco_hold_margin 10
-# deck markers (V0.M1.AUX.3), in the slice's own coordinates: the routed top
-# of run grade-rtl-6 showed one in u_slice7 (at 559.69, 287.50 in the top),
-# over an OR2 at 103.6 to 104.0, 42.7 to 42.9 um
-set eco_markers {103.69 42.80}
+# deck markers (V0.M1.AUX.3), in the slice's own coordinates
+set eco_markers {}
 set top_layer M6
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,21 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(FLOW_BUILD)
+read_db $build/6_final.odb
+
+# the last misses of the routed level: setup at SS and hold at FF, each with
+# the margin that the grade aims at
+set eco_setup_margin 5
+# hold at FF: the sign-off of the first routed grade slice read +3.3 ps at
+# the input ports where this stage's extraction read +7.2 ps, so the stage
+# aims 10 ps to leave the grade's +5 ps
+set eco_hold_margin 10
+# deck markers (V0.M1.AUX.3), in the slice's own coordinates: the routed top
+# of run grade-rtl-6 showed one in u_slice7 (at 559.69, 287.50 in the top),
+# over an OR2 at 103.6 to 104.0, 42.7 to 42.9 um
+set eco_markers {103.69 42.80}
+set top_layer M6
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+source $flow_dir/grade/eco.tcl
