@@ -159,7 +159,7 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/finish.
 	$(call layout,rdh_slice,finish,func,6_final)
 
 # the last hold misses are mended by an ECO on the routed slice
-$(SLICE)/eco.stamp: $(SLICE)/6_final.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/eco.tcl FORCE
+$(SLICE)/eco.stamp: $(SLICE)/6_final.odb $(SLICE_SDC) $(SLICE_SETUP) flow/rdh_slice/eco.tcl flow/grade/eco.tcl FORCE
 	$(call stamp)
 $(SLICE)/6_1_eco.odb $(SLICE)/6_1_eco.def $(SLICE)/6_1_eco.v &: $(SLICE)/eco.stamp
 	$(call layout,rdh_slice,eco,func,6_1_eco)
