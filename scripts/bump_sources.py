@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top's supply feed points for sign-off from its M9 straps and the bump arrays."""
+"""Write the top's supply feed points for sign-off from its M9 straps and the bump grid."""
 
 import argparse
 import re
@@ -10,10 +10,7 @@ PAD = 20.0
 # a pad meets each strap under it along its whole length, so the strap is
 # fed at points this far apart across the pad rather than at its centre
 STEP = 2.5
-# first bump of each array from the die's south-west corner; seven rows and
-# twelve columns of each rail, 25 um apart diagonally, put a bump of each
-# rail within 25 um of every slice's centre
-ORIGIN = {"VDD": (14.0, 5.0), "VSS": (39.0, 30.0)}
+RAILS = ("VDD", "VSS")
 
 
 def read_straps(path, layer):
@@ -39,21 +36,36 @@ def read_straps(path, layer):
     return die, straps
 
 
-def feed_points(die, straps, net):
+# one grid for both rails, as many sites as fit with each pad inside the die,
+# centred on the die; the rails alternate along rows and columns, and the
+# south-west site carries VDD
+def bump_sites(die):
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    columns = int((width - PAD) // PITCH) + 1
+    rows = int((height - PAD) // PITCH) + 1
+    first_x = die[0] + (width - (columns - 1) * PITCH) / 2
+    first_y = die[1] + (height - (rows - 1) * PITCH) / 2
+    sites = []
+    for column in range(columns):
+        for row in range(rows):
+            rail = RAILS[(column + row) % 2]
+            sites.append((rail, first_x + column * PITCH, first_y + row * PITCH))
+    return columns, rows, sites
+
+
+def feed_points(sites, straps, net):
     points = []
-    x = die[0] + ORIGIN[net][0]
-    while x < die[2]:
-        y = die[1] + ORIGIN[net][1]
-        while y < die[3]:
-            for strap_x, low, high in straps.get(net, []):
-                if abs(strap_x - x) > PAD / 2:
-                    continue
-                for step in range(int(PAD / STEP) + 1):
-                    point_y = y - PAD / 2 + step * STEP
-                    if low <= point_y <= high:
-                        points.append((strap_x, point_y))
-            y += PITCH
-        x += PITCH
+    for rail, x, y in sites:
+        if rail != net:
+            continue
+        for strap_x, low, high in straps.get(net, []):
+            if abs(strap_x - x) > PAD / 2:
+                continue
+            for step in range(int(PAD / STEP) + 1):
+                point_y = y - PAD / 2 + step * STEP
+                if low <= point_y <= high:
+                    points.append((strap_x, point_y))
     return sorted(set(points))
 
 
@@ -62,21 +74,21 @@ def main():
     parser.add_argument("def_path", help="the top's routed DEF")
     parser.add_argument("output", help="TOML file that the top's configuration includes")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--origin", action="append", default=[], metavar="NET=X,Y",
-                        help="first bump of a net's array, in um from the die's south-west corner")
     arguments = parser.parse_args()
-    for item in arguments.origin:
-        net, place = item.split("=")
-        ORIGIN[net] = tuple(float(value) for value in place.split(","))
 
     die, straps = read_straps(arguments.def_path, arguments.layer)
-    lines = [f"# written by scripts/bump_sources.py from the {arguments.layer} straps of {arguments.def_path}; rerun it when the grid or the outline changes", "[power]"]
-    for net in ("VDD", "VSS"):
-        points = feed_points(die, straps, net)
+    columns, rows, sites = bump_sites(die)
+    first = sites[0]
+    lines = [f"# written by scripts/bump_sources.py from the {arguments.layer} straps of {arguments.def_path}; rerun it when the grid or the outline changes",
+             f"# {columns} x {rows} bumps on a {PITCH:.0f} um grid from ({first[1]:.2f}, {first[2]:.2f}), VDD and VSS alternating",
+             "[power]"]
+    for net in RAILS:
+        points = feed_points(sites, straps, net)
+        bumps = sum(1 for rail, _, _ in sites if rail == net)
         if not points:
             print(f"no {net} strap on {arguments.layer} lies under a bump")
             return 1
-        print(f"{net}: {len(points)} feed points on {len(straps[net])} {arguments.layer} straps")
+        print(f"{net}: {bumps} bumps, {len(points)} feed points on {len(straps[net])} {arguments.layer} straps")
         body = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
     with open(arguments.output, "w") as handle:
