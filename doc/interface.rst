@@ -278,7 +278,12 @@ with neighbourhood [p_lo, p_hi):
 * otherwise k = n, and afterwards s_hi = p_hi and s_lo = p_lo.
 
 A peak then takes cycles(p) = max(1 + f, ceil(n / W), k) in the slice. A
-record-only peak, a frame start and a frame end each take one cycle. A burst of peaks into one idle slice, with
+record-only peak, a frame start and a frame end each take one cycle. The
+start of a frame with candidates also stays in the slice until the matcher
+has derived the frame's constants for velocity resolution, 11 cycles after
+the start reached the slice, or up to 21 when the frame before started less
+than 11 cycles earlier. A frame with all its rows reaches its first peak
+long after that. A burst of peaks into one idle slice, with
 ``m_axis_tready`` held high and the other slices idle, leaves its last
 detection at most 26 + sum of cycles(p) cycles after its first peak is taken.
 
@@ -299,8 +304,8 @@ Latency. Without contention, a detection leaves at most 26 cycles after its
 peak is taken, counted from the cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are high to the cycle in which ``m_axis_tvalid`` and
 ``m_axis_tready`` are high. Without contention means that ``m_axis_tready``
-is high, the peak is the only peak in the top, its frame's rows have all been
-taken, and its neighbourhood holds at most W records. Each further fresh
+is high, the peak is the only peak in the top, all 1,024 rows of its frame
+have been taken, and its neighbourhood holds at most W records. Each further fresh
 record adds one cycle.
 
 Frame overlap. Frame N starts in the slices only after the trailer of frame

@@ -75,7 +75,8 @@ corner. The kit ships no simulation model of ``fakeram7_64x256``, and its
 model of ``fakeram_256x64`` ORs every write into the old word, so the project
 has its own models of both (``models/``), with plain writes and read data that
 is defined only in the cycle after a read. The design registers read data in
-that cycle. Each macro sits behind a wrapper (``rdh_sram_slab``,
+that cycle, in one register for both slab banks, or writes it straight back
+when it places a half row. Each macro sits behind a wrapper (``rdh_sram_slab``,
 ``rdh_sram_list``). Eight slices hold 32 macros.
 
 Bank use. Frame N writes slab bank N mod 2 with its rows and reads it for its
@@ -84,6 +85,12 @@ starts only after the trailer of frame N - 2 has left the top, so no bank is
 written while an older frame still reads it. List writes are made in queue
 order when an entry leaves the queue head, so a later peak never reads a bank
 before an earlier entry's record is in it.
+
+A slab bank has no write mask, so a frame that ends on the first row beat of
+a bin places that half row by reading the row and writing it back in the next
+cycle with the new half. A fetch is not taken in a cycle that writes or
+merges its bank, and every row write clears that row from the decoder's
+cache, so a peak always reads a row as the bank holds it.
 
 Clocks, resets and test
 -----------------------
@@ -107,7 +114,13 @@ acknowledge with the data held stable, and status snapshots cross back the
 same way. Every unit that reads configuration keeps two sets, chosen by the
 frame parity that travels with each entry. The candidate list keeps the span
 of the frame that wrote each bank, so a later commit never changes how old
-records are reduced.
+records are reduced. For a frame with candidates, the matcher derives the
+quotient scale floor(128 s / S_o) and the residues of S and 2 S modulo S_o
+with a divider that takes one bit a cycle, and the frame start stays at the
+slice's head until they are ready, 11 cycles after it arrived. Each peak
+takes a quotient estimate of v / S_o from its Doppler bin as it enters the
+head, so that the matcher's residues are exact for any two legal sets that
+follow each other.
 
 Every flop is a scan flop. Register banks with an enable sit behind
 ``rdh_clock_gate``, whose test enable is ``scan_en``. Each slice has four
@@ -233,12 +246,13 @@ Power grid and IR drop
 ----------------------
 
 Static IR drop is at most 3% of each rail, 18.9 mV at 0.63 V. The slice takes
-1.0% (6.3 mV) and the top 2.0% (12.6 mV), because their drops add. Bumps sit
-on a 50 um pitch for each rail, the VDD and VSS arrays offset by 25 um in x
-and y, over the whole outline, each feeding the M9 straps under a 20 um pad.
-Each rail has 12 columns and 7 rows, VDD from (14, 5) and VSS from (39, 30),
-so that both rails have the same coverage and a bump of each lies within
-25 um of every slice's centre.
+1.0% (6.3 mV) and the top 2.0% (12.6 mV), because their drops add. The top
+is fed from one bump grid on a 50 um pitch over the whole outline, shared by
+both rails: 12 columns and 7 rows centred on the die, from (26.80, 17.85),
+with VDD and VSS alternating along each row and column and VDD at the
+south-west bump, so each rail has 42 bumps. Each bump feeds the M9 straps of
+its rail under a 20 um pad. Every slice's centre lies within 9 um of a bump,
+and within 51 um of four bumps of the other rail.
 
 The top's grid is an M9 and M8 mesh, M7 straps that drop onto the slices' M6
 pins, and a standard-cell grid in the spine. The M9 and M8 straps are 2 um wide
