@@ -118,9 +118,12 @@ foreach member [lsort -integer -index 0 $error_bits] {
   lappend cluster $member
 }
 lappend clusters $cluster
-if {[llength $clusters] > 5} { error "eco: the 22 bits fall in [llength $clusters] groups, more than one AND5 takes" }
 set groups {}
 foreach members $clusters {
+  if {[llength $members] == 1} {
+    lappend groups [lindex $members 0 1]
+    continue
+  }
   set group eco1_no_error_[llength $groups]
   set master [dict get $and_of_width [llength $members]]
   set connections {}
@@ -133,6 +136,30 @@ foreach members $clusters {
   }
   add_cell $group $master "no list error in judge_data bits [join $bits {, }]" [concat $connections Y ${group}_net]
   lappend groups ${group}_net
+}
+# more than five groups take a further level of ANDs over neighbouring groups
+set level 0
+while {[llength $groups] > 5} {
+  set chunks [expr {([llength $groups] + 4) / 5}]
+  set size [expr {([llength $groups] + $chunks - 1) / $chunks}]
+  set merged {}
+  for {set first 0} {$first < [llength $groups]} {incr first $size} {
+    set members [lrange $groups $first [expr {$first + $size - 1}]]
+    if {[llength $members] == 1} {
+      lappend merged [lindex $members 0]
+      continue
+    }
+    set name eco1_no_error_${level}_[llength $merged]
+    set connections {}
+    foreach pin {A B C D E} net $members {
+      if {$net ne ""} { lappend connections $pin $net }
+    }
+    add_cell $name [dict get $and_of_width [llength $members]] "no list error in [join $members {, }]" \
+      [concat $connections Y ${name}_net]
+    lappend merged ${name}_net
+  }
+  set groups $merged
+  incr level
 }
 set connections {}
 foreach pin {A B C D E} net $groups {
