@@ -123,6 +123,25 @@ package rdh_tb_stimulus_pkg;
     return f;
   endfunction
 
+  // the same ridge centred on each bin of centres, for early peaks in several slices at once
+  function automatic frame_c ridges_frame(bit chirp, int centres[], int below, int above, int shift);
+    frame_c f;
+    f = new(chirp);
+    for (int r = 0; r < BINS; r++) begin
+      for (int a = 0; a < BEAMS; a++) begin
+        f.image[r][a] = 100;
+      end
+    end
+    foreach (centres[i]) begin
+      for (int a = 0; a < BEAMS; a++) begin
+        f.image[centres[i]-1][a] = below;
+        f.image[centres[i]][a] = 4000 + 100 * ((a + shift) % 3);
+        f.image[centres[i]+1][a] = above;
+      end
+    end
+    return f;
+  endfunction
+
   // a track index fixes a beam and a true velocity; with the azimuth gate at 0 a probe finds
   // only the record of the frame before that shares its index
   function automatic int track_velocity(int index);

@@ -1291,6 +1291,7 @@ module rdh_top_tb;
     wait_idle(60000);
     stretch_period = 0;
     early_peak_case();
+    early_slices_case();
   endtask
 
   // bins 17 to 19 hold content X in frame 0 and Z in frame 2 of the same bank; a peak taken after
@@ -1333,6 +1334,61 @@ module rdh_top_tb;
         e.det_q[0][1][23:16] != 8'd144 || found != ranges.size() || stray != 0) begin
       fail($sformatf("model: case %s gives %s and %s, with %0d of the five refinements and %0d others", e.label,
                      describe_detection(e.det_q[0][0]), describe_detection(e.det_q[0][1]), found, stray));
+    end
+    wait_idle();
+    commit_config(saved);
+  endtask
+
+  // early peaks in every slice, each slice on a bin of its own. The three rows around a bin of
+  // the first frame share offset bits 2 to 5 (12 to 14 in odd slices, 49 to 51 in even ones), so
+  // each of those bits is seen set and clear in whichever cache slot a row lands. The second
+  // frame's bins read the lower halo rows of slices 1 to 7. A peak after the last row must read
+  // the frame's rows, whatever its slice cached for the early peak.
+  task automatic early_slices_case();
+    int centres[2][SLICES];
+    string names[2] = '{"early peaks in every slice, middle rows", "early peaks in every slice, lower halo rows"};
+    frame_c f;
+    expect_c e[2];
+    config_t c;
+    config_t saved;
+    wait_idle();
+    saved = core_set;
+    c = core_set;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    for (int k = 0; k < SLICES; k++) begin
+      centres[0][k] = SLICE_BINS * k + ((k % 2) ? 13 : 50);
+      centres[1][k] = (k == 0) ? 32 : SLICE_BINS * k;
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      void'(send_frame(ridges_frame(i[0], centres[i], 3000, 1000, 0)));
+    end
+    for (int i = 0; i < 2; i++) begin
+      f = ridges_frame(i[0], centres[i], 1000, 3000, 1);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          f.peaks.push_back(make_peak(centres[i][k], (5 + 3 * k) % BEAMS, pass, 700 + 10 * pass + k));
+          f.rows_ahead.push_back(pass ? ROW_BEATS : 3);
+        end
+      end
+      e[i] = send_frame(f);
+      e[i].label = names[i];
+    end
+
+    // every late peak kept, with one refinement only
+    foreach (e[i]) begin
+      foreach (e[i].option_seq[j]) begin
+        if (e[i].option_seq[j] >= SLICES) begin
+          fail($sformatf("model: case %s, late peak %0d has more than one refinement", e[i].label,
+                         e[i].option_seq[j]));
+        end
+      end
+      if (e[i].detections != 2 * SLICES) begin
+        fail($sformatf("model: case %s keeps %0d detections", e[i].label, e[i].detections));
+      end
     end
     wait_idle();
     commit_config(saved);
@@ -1429,6 +1485,7 @@ module rdh_top_tb;
       move_targets(targets);
     end
     record_span_case();
+    large_quotient_case();
   endtask
 
   function automatic void add_edge_pairs(frame_c f);
@@ -1486,6 +1543,69 @@ module rdh_top_tb;
         fail($sformatf("model: case records of a smaller span, slice %0d gives %s", k, describe_detection(data)));
       end
     end
+  endtask
+
+  // records of span 255 met by a set of scale 255 and span 32,767, so that mu = 128 and q = d
+  // over the whole Doppler range. Every record has v = 0 and the velocity gate is 127, so each
+  // peak resolves at h = 0, and a wrong residue moves it to another h. The first peak follows
+  // its frame start at once and needs the new set's constants.
+  task automatic large_quotient_case();
+    frame_c f;
+    expect_c e;
+    config_t c;
+    peak_t records[$];
+    peak_t peaks[$];
+    wait_idle();
+    c = default_config();
+    c.scale_a = 1;
+    c.span_a = 255;
+    c.scale_b = 1;
+    c.span_b = 255;
+    c.gr = 0;
+    c.ga = 0;
+    c.gv = 127;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < SLICE_BINS; j++) begin
+        int a;
+        int d;
+        a = (j + k) % BEAMS;
+        d = (37 * j + 11 * k) % 128 - 64;
+        records.push_back(make_peak(SLICE_BINS * k + j, a, 0, 100 + j));
+        peaks.push_back(make_peak(SLICE_BINS * k + j, a, d, 2000 + j));
+      end
+    end
+    void'(send_frame(random_frame(0)));
+    f = random_frame(1);
+    arrange(f, records, 1);
+    void'(send_frame(f));
+    wait_input_drained();
+
+    c.scale_a = 255;
+    c.span_a = 32767;
+    c.scale_b = 255;
+    c.span_b = 32767;
+    commit_config(c);
+    f = random_frame(0);
+    arrange(f, peaks, 1);
+    f.rows_ahead = '{0};
+    e = send_frame(f);
+    e.label = "large quotient, first peak at its frame start";
+    if (e.resolved_count != e.peak_count || e.detections != e.peak_count || f.peaks[0].d != -64) begin
+      fail($sformatf("model: case %s resolves %0d and keeps %0d of %0d peaks", e.label, e.resolved_count,
+                     e.detections, e.peak_count));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      foreach (e.det_q[k][j]) begin
+        if (e.det_q[k][j][82:80] != 3'd0) begin
+          fail($sformatf("model: case %s, slice %0d gives %s", e.label, k, describe_detection(e.det_q[k][j])));
+        end
+      end
+    end
+    wait_idle();
   endtask
 
   // core reset in mid-traffic after an odd and an even number of commits
@@ -1686,6 +1806,52 @@ module rdh_top_tb;
     commit_config(saved);
   endtask
 
+  // short frames ending on the first beat of bin 64k and of bin 64k - 1, for k = 1 to 7: each
+  // places its staged half in one slice's own row and in its neighbour's halo row, and peaks at
+  // the bin and on either side of it read that row from both slices. Bin 64k falls on frame
+  // parity k mod 2.
+  task automatic short_edges_case();
+    frame_c f;
+    expect_c e;
+    config_t c;
+    config_t saved;
+    int ends[2];
+    peak_t peaks[$];
+    wait_idle();
+    saved = core_set;
+    c = core_set;
+    c.hr = 0;
+    c.ha = 0;
+    c.hv = 0;
+    commit_config(c);
+    for (int k = 1; k < SLICES; k++) begin
+      if (model.frame_number % 2 == k % 2) begin
+        ends = '{SLICE_BINS * k, SLICE_BINS * k - 1};
+      end else begin
+        ends = '{SLICE_BINS * k - 1, SLICE_BINS * k};
+      end
+      foreach (ends[i]) begin
+        f = random_frame(i[0]);
+        peaks.delete();
+        f.rows_before = 2 * ends[i] + 1;
+        for (int r = ends[i] - 1; r <= ends[i] + 1; r++) begin
+          for (int a = 0; a < BEAMS; a++) begin
+            peaks.push_back(make_peak(r, a, a - 8, 500 + 16 * (r - ends[i] + 1) + a));
+          end
+        end
+        arrange(f, peaks, 1);
+        e = send_frame(f);
+        e.label = $sformatf("short frame ending on the first beat of bin %0d", ends[i]);
+        if (e.detections != peaks.size() || e.err_format != 1) begin
+          fail($sformatf("model: case %s keeps %0d detections and counts %0d format errors", e.label,
+                         e.detections, e.err_format));
+        end
+      end
+    end
+    wait_idle();
+    commit_config(saved);
+  endtask
+
   // errors: order, list overflow and format errors, then frames that read the lists they left
   task automatic test_errors();
     frame_c f;
@@ -1791,6 +1957,7 @@ module rdh_top_tb;
     end
 
     short_bin_case();
+    short_edges_case();
 
     // ERR_FORMAT past 65,535: one frame of extra row beats, then a short frame that must not wrap it
     f = random_frame(0);
@@ -2270,11 +2437,11 @@ module rdh_top_tb;
       "frames": watchdog_cycles = 40000;
       "dense": watchdog_cycles = 48000;
       "latency": watchdog_cycles = 6000;
-      "edges": watchdog_cycles = 69000;
-      "commit": watchdog_cycles = 44000;
+      "edges": watchdog_cycles = 77000;
+      "commit": watchdog_cycles = 52000;
       "core_reset": watchdog_cycles = 26000;
       "fabric_reset": watchdog_cycles = 24000;
-      "errors": watchdog_cycles = 156000;
+      "errors": watchdog_cycles = 180000;
       "backpressure": watchdog_cycles = 47000;
       "workload": watchdog_cycles = 20000;
       "ahb": watchdog_cycles = 15000;
