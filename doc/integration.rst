@@ -91,6 +91,30 @@ grade slice's views are unchanged. For the chip:
 * The grade top has 31,474 placed cells (29,956 in release 1.2); the power
   in the workload window is 316.4 mW and the worst static drop 1.23% (VSS, at ``u_slice4``).
 
+Slice mends and bump grid
+-------------------------
+
+After release 1.2.1 the slice RTL was mended in three places (the release
+notes, section Slice mends and bump grid), and both slices and both tops
+were laid out again and run through sign-off (run ``signoff-13``), in which
+only the grade slice passed; the release notes list what stays open. For the
+chip:
+
+* Ports, outlines, the slice placement, the layers and the clock
+  budgets are those of releases 1.0.1 and 1.2.1. The slice's outline stays
+  142.2 um square at both grades.
+* The function changes only where the interface specification already
+  asked for it: velocity resolution after a commit that changes the spans,
+  the half row of a frame that ends on the first beat of a bin, and peaks
+  that arrive before their frame's rows. A frame start with candidates now
+  stays in a slice until 11 cycles after it arrived (section Throughput and
+  latency of the specification); a frame with all its rows is not slowed.
+* The top is fed from one bump grid on a 50 um pitch shared by both rails
+  (section Bumps), and its static drop is given on that grid below.
+* The ECO top of release 1.1 was not laid out again: its scripted ECO on the
+  new top misses the ECO's own setup goal of +40 ps by its new logic
+  (+25.8 ps routed), so release 1.1's top carries the three faults.
+
 Outline and floorplan
 ---------------------
 
@@ -479,21 +503,21 @@ The SRAMs' M4 supply bars are strapped from M5.
 Bumps
 ~~~~~
 
-Each rail is fed from its own bump array on a 50 um pitch over the whole
-outline. The VSS array is offset from the VDD array by 25 um in x and in y,
-along the diagonal. Each bump sits on a 20 um pad over the M9 straps.
+The top is fed from one bump grid on a 50 um pitch over the whole outline,
+shared by both rails. VDD and VSS alternate along each row and column, so
+each rail has half of the bumps, and each bump sits on a 20 um pad over the
+M9 straps.
 
-=======  =============================  =======  ====  =====
-Rail     First bump from the die's      Columns  Rows  Pitch
-         lower left corner (um)
-=======  =============================  =======  ====  =====
-VDD      (14.0, 5.0)                    12       7     50 um
-VSS      (39.0, 30.0)                   12       7     50 um
-=======  =============================  =======  ====  =====
+==================================  =======  ====  =====  ===============
+First bump from the die's lower     Columns  Rows  Pitch  Bumps a rail
+left corner (um)
+==================================  =======  ====  =====  ===============
+(26.80, 17.85), VDD                 12       7     50 um  42
+==================================  =======  ====  =====  ===============
 
 Sign-off feeds each rail at points 2.5 um apart along every M9 strap of
-that rail under each pad. ``scripts/bump_sources.py`` holds the array
-origins and writes these points from the routed top's M9 straps into
+that rail under each pad. ``scripts/bump_sources.py`` centres the grid on
+the die and writes these points from the routed top's M9 straps into
 ``signoff/rdh_top.bumps.toml``. It must be run again whenever the grid or
 the outline changes. The slice is fed over its M6 supply pins.
 
@@ -508,18 +532,21 @@ levels.
 =============  ======  ==============================  ==============================  =====================
 Level          Limit   VDD                             VSS                             Run
 =============  ======  ==============================  ==============================  =====================
-``rdh_slice``  1.0%    0.43% (2.68 mV) at              0.50% (3.15 mV) at              ``closure-signoff``
-                       (77.4, 140.7) on M1             (77.0, 71.3) on M1
-``rdh_top``    2.0%    0.93% (5.88 mV) at              1.05% (6.63 mV) at              ``closure-signoff``
-                       (76.5, 75.7) in ``u_slice0``    (76.5, 260.4) in ``u_slice4``
+``rdh_slice``  1.0%    0.46% (2.91 mV) at              0.43% (2.69 mV) at              ``signoff-13``
+                       (77.4, 140.7) on M1             (77.4, 140.4) on M1
+``rdh_top``    2.0%    1.15% (7.23 mV) at              1.11% (7.02 mV) at              ``signoff-13``
+                       (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
+grade slice    1.0%    0.65% (4.09 mV) at              0.52% (3.30 mV) at              ``signoff-13``
+                       (77.6, 140.7) on M1             (77.2, 140.4) on M1
+grade top      2.0%    1.36% (8.55 mV) at              1.32% (8.31 mV) at              ``signoff-13``
+                       (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
 =============  ======  ==============================  ==============================  =====================
 
-The slice's layout and drop did not change in run ``slice-signoff-pass``,
-which gave the same worst drop of 0.50%. The top's analysis takes each
-slice as one node at its supply pins, so the two worst drops add to 1.55%
-against 3%. Before the bump arrays and the M7, M8 and M9 straps took their
-present form, the top's drop was 1.50% on VDD and 1.99% on VSS (run
-``top-signoff-third``).
+The top's analysis takes each slice as one node at its supply pins, so the
+worst drops of the two levels add to 1.61% at 1.0 GHz and 2.01% in the
+grade, against 3%. On the bump arrays that the top was analysed with before
+(a 50 um array for each rail, 168 bumps in all) the 1.0 GHz top's drop was
+0.93% on VDD and 1.05% on VSS (run ``closure-signoff``).
 
 The drop figures count each SRAM at the power that its Liberty view gives
 (19.3 mW for the four SRAMs of a slice), not at the 2 mW each of the

@@ -143,8 +143,8 @@ Item                                            Estimate      Corrected plan  Me
 ==============================================  ============  ==============  ============
 two slab banks, 2 x 33.25 x 46.80 (um2)         3,112         3,112           3,112
 two list banks, 2 x 16.72 x 42.00 (um2)         1,404         1,404           1,404
-standard cells and taps (um2)                   about 3,600   about 5,750     5,746
-placed cells, taps aside                        24,000        about 33,000    33,229
+standard cells and taps (um2)                   about 3,600   about 5,750     5,759
+placed cells, taps aside                        24,000        about 33,000    34,432
 core at 52% (um2)                               about 15,600  about 19,600    19,583
 side of the square core and die (um)            125           142.2           142.2
 ==============================================  ============  ==============  ============
@@ -155,8 +155,9 @@ The estimate of the requirements assumed 24,000 placed cells of about
 index and the windows that this plan asks for hold about 9,000 flops whatever
 the window size. ``MATCH_WINDOW`` is therefore 4, the value that comes
 nearest the estimate, and the plan is corrected to the layouts without
-changing the function. The measured column is from run
-``slice-signoff-pass``. The outline was set from the scan netlist's area, the
+changing the function. The measured column is from run ``signoff-13``,
+the 1.0 GHz slice with the mended RTL (5,746 um2 and 33,229 cells in run
+``slice-signoff-pass``). The outline was set from the scan netlist's area, the
 measured growth to repair (4.4%) and the macros at 52%, and was frozen with
 the RTL once the routed slice confirmed it within one point.
 

@@ -7,6 +7,73 @@ table of releases names the runs that its figures come from. The lists of
 earlier releases are kept as they were written; where a later release
 closes an item, its own section says so.
 
+Slice mends and bump grid
+-------------------------
+
+This revision follows release 1.2.1 and is not a release. It mends three
+faults of the slice RTL, which every configuration carries, and feeds the
+top from one bump grid at the required 50 um pitch. Both slices and both
+tops were laid out again and signed off in run ``signoff-13`` (``make
+signoff`` with ``--record`` and ``SIGNOFF_PARALLEL=1`` on a clean checkout
+of ``144621f``); the bench gained further cases after that run. The record
+is "Slice faults and the bump grid" (``runs/slice_faults.rst``).
+
+Closed:
+
+* Velocity resolution is exact for any legal set against the span of any
+  legal earlier set: a commit that raises the spans no longer leaves
+  detections unresolved or resolved to a wrong hypothesis.
+* A frame that ends on the first row beat of a bin places that half row,
+  and the other half keeps the bank's content.
+* A fetch returns the bank's row as it stands, and no peak uses a cached
+  row that its frame has written since.
+* The top's static drop is analysed on one 50 um grid shared by both rails
+  (42 bumps a rail, where the old analysis had 84).
+
+Open and weaknesses:
+
+* Only the grade slice is signed off. In run ``signoff-13`` the 1.0 GHz
+  slice fails on one slew limit: one of the hold cells (HB1xp67) that its
+  ECO stage's hold repair put in drives 0.358 ns against 0.32 ns, and the
+  stage repairs no slew after that repair (``signoff/pending``). Both tops
+  pass every check but mutants, whose all draw caught 23 of 30 against 26:
+  the bench of that run reached the new logic in one slice only. The bench
+  of ``ae63b59`` reaches every slice, and with it the 1.0 GHz top's all draw
+  catches 26 of 30 (run ``mut-top-13b``, ``--only mutants``); the grade top's
+  draw with it was not run, and no whole sign-off of either top has run with
+  it. Because the slice's run failed, the 1.0 GHz top also fails its
+  ``levels`` check.
+* The grade top's deck found one V0.M1.AUX.3 marker inside ``u_slice0``, at
+  the grade slice's own (111.79, 83.29). The grade slice's sign-off drew 45
+  of its 225 deck windows and passed; the slice ECO stage's marker list
+  would mend the cell, and has not been run on it.
+* Setup at the 1.0 GHz top fell to +24.9 ps (release 1.0.1: +47.3 ps) and at
+  the grade top to +1.0 ps (release 1.2.1: +6.9 ps), and hold at the 1.0 GHz
+  top to +4.3 ps; the paths were not analysed.
+* Flat timing of the grade misses setup at SS by 5.2 ps, at ``scan_in[11]``
+  into its flop, which the grade top's sign-off times at +1.0 ps. The grade
+  top's clock stage aims the slices by two constants measured on the old
+  grade slice (the clock balance record), which were not measured again.
+* The ECO top of release 1.1 was not laid out again. The ECO script, now
+  able to take a lone flop and more than five groups, leaves the new paths
+  at +25.8 ps routed on the new top against the ECO's goal of +40 ps, so
+  the ECO top in use is release 1.1's, which carries the three faults. Its
+  'tool:' mutant row could not be tried again.
+* Releases 1.0.1, 1.1, 1.2 and 1.2.1 carry the three faults.
+* A frame start with candidates holds its slice for up to 11 cycles (21
+  behind another start) while the matcher derives the frame's constants.
+  Frames with all their rows are not slowed, and the latency promise now
+  names frames with all 1,024 rows.
+* The first early peak of the bench's early-peak case cannot fail on the
+  fault alone: the rule allows the stale row's result among the mixes, and
+  the peak after the last row is the one that fails.
+* Survivor 0 of the top's all draw, a stuck bit in the upper bound that
+  centres w1, changes w1 by exactly S_o, which the target fold absorbs; it
+  is argued equivalent, not proved.
+* The bench's runs take about 50 to 60 s together, over the 40 s that the
+  sign-off advises, which slows gate-level runs and mutants.
+* The hand-off views were not written again for the new layouts.
+
 Release 1.2.1
 -------------
 

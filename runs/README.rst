@@ -489,3 +489,53 @@ in the file named in the last column.
      - ---
      - ---
      - release_121.rst
+   * - bump-grid-12x7, bump-grid-11x7
+     - top
+     - signoff run --only power,ir on the top of release 1.0.1's layout, each slice at 33.0 mW, fed from one 50 um grid shared by both rails (12 x 7 and 11 x 7 bumps)
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - slice_faults.rst
+   * - slice-drc-13
+     - both slices
+     - mended RTL laid out with 4 and 8 threads (same DEF); signoff run --only drc,routing,lvs on each slice
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - slice_faults.rst
+   * - eco1-relayout
+     - ECO top
+     - ECO 1 script on the top laid out with the mended slices: a lone flop and a further AND level taken, new paths +25.8 ps routed against the ECO's goal of +40 ps (stopped)
+     - +25.8 (new cells, own extraction)
+     - ---
+     - +101.7 (new cells)
+     - ---
+     - ---
+     - ---
+     - slice_faults.rst
+   * - signoff-13
+     - both slices and both tops
+     - make signoff with --record and SIGNOFF_PARALLEL=1 on a clean checkout of 144621f; ECO top not laid out (its own margin check)
+     - +42.0 / +24.9 / +31.5 / +1.0 (sign-off); flat func SS +14.3 (1.0 GHz), -5.2 (grade)
+     - 0
+     - +14.1 / +4.3 / +13.9 / +7.3 (FF)
+     - 0
+     - 0 (grade top: one deck marker in the grade slice)
+     - 34,432 / 28,932 / 34,676 / 31,762
+     - slice_faults.rst
+   * - mut-top-13b
+     - top
+     - signoff run --only mutants with the bench of ae63b59
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - slice_faults.rst
