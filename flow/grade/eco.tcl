@@ -8,10 +8,12 @@
 # detailed routing, and the rows are filled again. Each point of eco_markers
 # is a deck marker (V0.M1.AUX.3) over a cell whose M1 access the router drew
 # with a V0 narrower than its M1; that cell is mirrored in its row, so that
-# each of its nets gets new access. A level that meets both margins and has
-# no marker passes through unchanged.
+# each of its nets gets new access. Where eco_slew_round is 1, a last round
+# sizes drivers against the routed wires' slew. A level that meets both
+# margins, has no marker and keeps its slew limits passes through unchanged.
 set build $::env(FLOW_BUILD)
 set block [ord::get_db_block]
+if {![info exists eco_slew_round]} { set eco_slew_round 0 }
 if {![info exists eco_hold_buffer]} { set eco_hold_buffer BUFx2_ASAP7_75t_SL }
 
 proc eco_parasitics {} {
@@ -39,6 +41,15 @@ proc eco_net_pins {} {
   return $pins
 }
 
+proc eco_cell_count {} {
+  global fillers
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $fillers} { incr count }
+  }
+  return $count
+}
+
 proc eco_slacks {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -57,15 +68,43 @@ if {[llength [info procs set_upper_layer_rc]]} { set_upper_layer_rc }
 set_propagated_clock [all_clocks]
 lassign [eco_slacks before] setup_before hold_before
 
+# after repair, the cells whose pins changed are placed, their nets' wires are
+# rebuilt and the rows are filled again
+proc eco_reroute {pins_before} {
+  global build top_layer fillers
+  set block [ord::get_db_block]
+  detailed_placement
+  check_placement
+  set changed {}
+  dict for {name list} [eco_net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} { lappend changed $name }
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+      -output_drc $build/6_1_eco.drc.rpt -droute_time_limit 3000
+    check_antennas -report_file $build/6_1_eco.antenna.rpt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+  eco_parasitics
+  return $changed
+}
+
 set changed {}
 set dbu [$block getDbUnitsPerMicron]
+set cells_before [eco_cell_count]
 if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $eco_markers]} {
   puts "eco: both margins met and no marker, nothing to change"
 } else {
   remove_fillers
   global_route -start_incremental
   set pins_before [eco_net_pins]
-  set cells_before [llength [$block getInsts]]
 
   # cells under deck markers
   foreach {marker_x marker_y} $eco_markers {
@@ -108,27 +147,33 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![
       -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
   }
   puts "eco: $mended hold misses mended at their data pins"
-  detailed_placement
-  check_placement
-  set pins_after [eco_net_pins]
-  dict for {name list} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} { lappend changed $name }
-  }
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $changed] nets rerouted"
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-    -output_drc $build/6_1_eco.drc.rpt -droute_time_limit 3000
-  check_antennas -report_file $build/6_1_eco.antenna.rpt
-  filler_placement $fillers
-  global_connect
-  check_placement
-  eco_parasitics
+  set changed [eco_reroute $pins_before]
   eco_slacks after
 }
+
+# slew of the new cells
+# repair leaves the wires of the cells it adds unextracted, so a hold buffer
+# can break a slew limit once routed, as one before an SRAM's data pin did;
+# drivers are sized or buffered against the extracted wires with a 10% margin,
+# and hold is mended again where that spends it. The round is a level's
+# choice: at a top, sizing against the routed wires also buffers the nets into
+# the blocks and spends setup that the ECO must keep.
+if {$eco_slew_round} {
+  remove_fillers
+  global_route -start_incremental
+  set pins_before [eco_net_pins]
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  set slew_changed [eco_reroute $pins_before]
+  if {[llength $slew_changed]} {
+    set changed [lsort -unique [concat $changed $slew_changed]]
+    eco_slacks "after slew repair"
+  }
+}
+puts "eco: [expr {[eco_cell_count] - $cells_before}] cells added, [llength $changed] nets rerouted"
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
 
 set stream [open $build/6_1_eco.changes.rpt w]
 puts $stream "nets rerouted [llength $changed]"

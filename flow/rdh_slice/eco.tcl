@@ -11,6 +11,8 @@ set eco_hold_margin 10
 # deck markers (V0.M1.AUX.3), in the slice's own coordinates
 set eco_markers {}
 set eco_hold_buffer BUFx2_ASAP7_75t_R
+# a hold buffer before an SRAM data pin broke its slew limit once routed
+set eco_slew_round 1
 set top_layer M6
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
