@@ -12,7 +12,7 @@ set eco_setup_margin 5
 # aims 10 ps to leave the grade's +5 ps
 set eco_hold_margin 10
 # deck markers (V0.M1.AUX.3), in the slice's own coordinates
-set eco_markers {}
+set eco_markers {111.79 83.29}
 set top_layer M6
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
