@@ -18,7 +18,9 @@ estimate_parasitics -placement
 set_false_path -from [get_ports scan_en]
 
 # setup, then hold
-repair_timing -setup -setup_margin 10
+# setup is repaired 30 ps ahead, so that the routed top keeps the 40 ps
+# that its ECO may not spend, after hold buffers on the port paths
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
