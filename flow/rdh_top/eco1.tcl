@@ -295,7 +295,10 @@ legalize_new_cells
 
 # repair of the new logic
 # the new gates drive wires along the spine; start cells and start nets are
-# held, so repair buffers and sizes the new logic alone
+# held, so repair buffers and sizes the new logic alone; the routed spine
+# puts those wires on the lower metals, whose paths extraction read 82 ps
+# slower than this estimate (setup +75.2 ps placed, -6.9 ps routed), so
+# repair aims 100 ps past the margin, with a slew margin to match
 estimate_parasitics -placement
 set held {}
 foreach inst [$block getInsts] {
@@ -310,8 +313,8 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_design
-repair_timing -setup
+repair_design -slew_margin 30
+repair_timing -setup -setup_margin 140
 foreach object $held {
   $object setDoNotTouch 0
 }
