@@ -204,11 +204,12 @@ dict for {net_name pins} $early_nets {
 # global-route estimate of release 1.2's database was 9.6 ps off
 set slice_view $slice_build/rdh_slice_SS.lib
 set derate 0.05
-# flat timing puts a slice's registers 4.6 ps before the view's prediction
-# (the view's error at SS, run flat-arrivals-12), and routing moves them
-# 2.2 ps later against the top than the estimate, so the estimate aims the
-# view 2.4 ps after the top's mean for the routed flat registers to meet it
-set slice_view_offset 2.4
+# flat timing puts a slice's registers 0.8 ps before the view's prediction
+# (the view's error at SS, run flat-arrivals-14 on the mended slice), and
+# routing moves them 2.0 ps later against the top than the estimate, so the
+# estimate aims the view 1.2 ps before the top's mean for the routed flat
+# registers to meet it
+set slice_view_offset -1.2
 set all_registers [concat $registers(0) $registers(1) $registers(2) $registers(3)]
 # delay chains: SLVT buffers of falling strength, then the smallest buffer
 # in SLVT, LVT and RVT, alone and in pairs; the single buffers step the
