@@ -12,10 +12,12 @@ set_propagated_clock [all_clocks]
 # at the slice's adjustments, with raw tracks free, so the spine keeps more
 set_routing_layers -signal M2-M7 -clock M4-M7
 # the grade's spine holds about 2,000 more hold and repair buffers, and one
-# M2 edge in it ran one track over at 0.25 with raw tracks free
+# M2 edge in it ran one track over at 0.25 with raw tracks free; an upper
+# horizontal edge ran one over at 0.05, whose capacity no change on M2 moved,
+# so M4 to M7 keep every track
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4-M7 0.05
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # global route
 # the report is written only where edges overflow, so an old one goes first
