@@ -2,15 +2,17 @@
 # The level's eco.tcl sets top_layer, fillers and eco_markers and has read the
 # routed database with both corners. Parasitics are extracted from the routed wires
 # and read for each corner. Where setup at the slow corner or hold at the fast
-# one misses its margin, timing repair mends it on the routed database: the
-# fillers are removed, the cells that change or are added are placed, the
-# wires of every net whose pins changed are rebuilt by incremental global and
-# detailed routing, and the rows are filled again. Each point of eco_markers
-# is a deck marker (V0.M1.AUX.3) over a cell whose M1 access the router drew
-# with a V0 narrower than its M1; that cell is mirrored in its row, so that
-# each of its nets gets new access. Where eco_slew_round is 1, a last round
-# sizes drivers against the routed wires' slew. A level that meets both
-# margins, has no marker and keeps its slew limits passes through unchanged.
+# one misses its margin, timing repair mends it on the routed database, after
+# the level's own eco_level_changes where it has them, and hold repair keeps
+# the setup margin: the fillers are removed, the cells that change or are
+# added are placed, the wires of every net whose pins changed are rebuilt by
+# incremental global and detailed routing, and the rows are filled again.
+# Each point of eco_markers is a deck marker (V0.M1.AUX.3) over a cell whose
+# M1 access the router drew with a V0 narrower than its M1; that cell is
+# mirrored in its row, so that each of its nets gets new access. Where
+# eco_slew_round is 1, a last round sizes drivers against the routed wires'
+# slew. A level that meets both margins, has no marker and keeps its slew
+# limits passes through unchanged.
 set build $::env(FLOW_BUILD)
 set block [ord::get_db_block]
 if {![info exists eco_slew_round]} { set eco_slew_round 0 }
@@ -123,13 +125,16 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![
     puts "eco: [$inst getName] under the marker at ($marker_x, $marker_y) mirrored"
   }
 
+  # a level's own changes, such as clock delays, come before repair
+  if {[llength [info procs eco_level_changes]]} { eco_level_changes }
+
   if {$setup_before < $eco_setup_margin} {
     allow_slvt 1
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     allow_slvt 0
   }
   if {$hold_before < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
 
   # hold misses that repair leaves, such as m_axis_tready into the
@@ -164,7 +169,7 @@ if {$eco_slew_round} {
   set pins_before [eco_net_pins]
   repair_design -slew_margin 10 -cap_margin 10
   if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   set slew_changed [eco_reroute $pins_before]
   if {[llength $slew_changed]} {
