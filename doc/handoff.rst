@@ -11,7 +11,8 @@ sign-off runs. Nothing in ``build/handoff/`` is committed, and every file can
 be written again from a checkout, its flow and its two sign-off runs.
 
 Release 1.1 carries revision 2 of the interface, made as a functional ECO on
-the routed top of release 1.0.1 (``build/rdh_top_eco1``). ``make handoff``
+the routed top of release 1.0.1, and now on the routed top laid out with the
+mended slice (``build/rdh_top_eco1``). ``make handoff``
 writes its hand-off into ``build/handoff/eco1/``, described in section The
 ECO top of release 1.1, beside that of release 1.0.1. Release 1.2, the
 1.2 GHz grade of revision 2, goes into ``build/handoff/grade1200/`` (section
@@ -113,8 +114,8 @@ configuration (``signoff/rdh_top_eco1.toml``) for the activity window:
 * ``rdh_top/``: the ECO top's GDS, LEF abstract, Liberty views at SS, TT and
   FF, gate netlist, SPEF of each corner, SDC of each mode, virus activity of
   the patched bench and drop reports. Its design name stays ``rdh_top``.
-* ``rdh_slice/``: the slice's files, byte for byte those of release 1.0.1,
-  since the ECO leaves the slice untouched.
+* ``rdh_slice/``: the slice's files, byte for byte those in
+  ``build/handoff/rdh_slice/``, since the ECO leaves the slice untouched.
 * ``SHA256SUMS`` over both folders.
 
 ``make handoff-readback`` reads back both tops, the ECO's against its own
@@ -157,6 +158,24 @@ skew across the hierarchy 76.7 ps at SS and 67.3 ps at FF
 (release 1.2: 412 to 524 ps, 277 to 366 ps, 90.3 ps and 73.2 ps). The
 top's Liberty views carry the new clock arcs, and the read-back holds them
 to the top's sign-off run (within 0.78 ps, run ``handoff-121``).
+
+After the slice mends
+---------------------
+
+The three sets are written again from the layouts of run ``signoff-14``,
+with the sign-off folders of the slices from that run and of the three
+tops from run ``signoff-14b`` (run ``handoff-14``, ``make handoff`` and
+``make handoff-readback``). Every level's files change with the mended
+slice RTL: the slice's stream, netlist, views and parasitics at both
+grades, and the tops' through the slice and their own new layouts. The
+ECO top is ECO 1 made again on the new 1.0 GHz top, and
+``build/handoff/eco1/rdh_slice/`` equals ``build/handoff/rdh_slice/``.
+Outlines, pin sides and the bump plan stand. The read-back holds each top's
+views to its own sign-off run: within 1.07 ps at the 1.0 GHz top (setup
+in ``func`` at SS), 0.00 ps at the ECO top and 0.86 ps at the grade top
+(hold in ``func`` at FF), against 2 ps, and every pin of each abstract
+has timing. The ECO top's abstract equals the 1.0 GHz top's byte for
+byte.
 
 Virus activity
 --------------

@@ -95,10 +95,9 @@ Slice mends and bump grid
 -------------------------
 
 After release 1.2.1 the slice RTL was mended in three places (the release
-notes, section Slice mends and bump grid), and both slices and both tops
-were laid out again and run through sign-off (run ``signoff-13``), in which
-only the grade slice passed; the release notes list what stays open. For the
-chip:
+notes, section Slice mends and bump grid), and both slices, both tops and
+the ECO top were laid out again and signed off (runs ``signoff-14`` and
+``signoff-14b``); the release notes list what stays open. For the chip:
 
 * Ports, outlines, the slice placement, the layers and the clock
   budgets are those of releases 1.0.1 and 1.2.1. The slice's outline stays
@@ -111,9 +110,15 @@ chip:
   latency of the specification); a frame with all its rows is not slowed.
 * The top is fed from one bump grid on a 50 um pitch shared by both rails
   (section Bumps), and its static drop is given on that grid below.
-* The ECO top of release 1.1 was not laid out again: its scripted ECO on the
-  new top misses the ECO's own setup goal of +40 ps by its new logic
-  (+25.8 ps routed), so release 1.1's top carries the three faults.
+* Insertion from the ``clk`` pin to every sink at SS is 385.7 to 490.4 ps
+  at 1.0 GHz and 422.2 to 516.4 ps in the grade, skew 76.3 and 71.9 ps
+  across the hierarchy and 43.0 and 41.7 ps in a slice (run
+  ``signoff-14``, ``make flat``); the FF figures were not measured on these
+  layouts.
+* The ECO top is ECO 1 made again on the new 1.0 GHz top, with the same
+  ports, pins and outline; the grade top's ECO stage adds one clock buffer
+  after the merger's port clock gate, which moves the merger's port
+  registers later against the rest of the top.
 
 Outline and floorplan
 ---------------------
@@ -532,13 +537,13 @@ levels.
 =============  ======  ==============================  ==============================  =====================
 Level          Limit   VDD                             VSS                             Run
 =============  ======  ==============================  ==============================  =====================
-``rdh_slice``  1.0%    0.46% (2.91 mV) at              0.43% (2.69 mV) at              ``signoff-13``
+``rdh_slice``  1.0%    0.46% (2.91 mV) at              0.43% (2.69 mV) at              ``signoff-14``
                        (77.4, 140.7) on M1             (77.4, 140.4) on M1
-``rdh_top``    2.0%    1.15% (7.23 mV) at              1.11% (7.02 mV) at              ``signoff-13``
+``rdh_top``    2.0%    1.15% (7.23 mV) at              1.11% (7.02 mV) at              ``signoff-14``
                        (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
-grade slice    1.0%    0.65% (4.09 mV) at              0.52% (3.30 mV) at              ``signoff-13``
+grade slice    1.0%    0.65% (4.09 mV) at              0.52% (3.30 mV) at              ``signoff-14``
                        (77.6, 140.7) on M1             (77.2, 140.4) on M1
-grade top      2.0%    1.36% (8.55 mV) at              1.32% (8.31 mV) at              ``signoff-13``
+grade top      2.0%    1.36% (8.55 mV) at              1.32% (8.31 mV) at              ``signoff-14``
                        (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
 =============  ======  ==============================  ==============================  =====================
 

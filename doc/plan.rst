@@ -155,7 +155,7 @@ The estimate of the requirements assumed 24,000 placed cells of about
 index and the windows that this plan asks for hold about 9,000 flops whatever
 the window size. ``MATCH_WINDOW`` is therefore 4, the value that comes
 nearest the estimate, and the plan is corrected to the layouts without
-changing the function. The measured column is from run ``signoff-13``,
+changing the function. The measured column is from run ``signoff-14``,
 the 1.0 GHz slice with the mended RTL (5,746 um2 and 33,229 cells in run
 ``slice-signoff-pass``). The outline was set from the scan netlist's area, the
 measured growth to repair (4.4%) and the macros at 52%, and was frozen with

@@ -12,11 +12,13 @@ Slice mends and bump grid
 
 This revision follows release 1.2.1 and is not a release. It mends three
 faults of the slice RTL, which every configuration carries, and feeds the
-top from one bump grid at the required 50 um pitch. Both slices and both
-tops were laid out again and signed off in run ``signoff-13`` (``make
-signoff`` with ``--record`` and ``SIGNOFF_PARALLEL=1`` on a clean checkout
-of ``144621f``); the bench gained further cases after that run. The record
-is "Slice faults and the bump grid" (``runs/slice_faults.rst``).
+top from one bump grid at the required 50 um pitch. Both slices, both tops
+and the ECO top were laid out again and signed off in run ``signoff-14``
+(``make signoff`` with ``--record`` and ``SIGNOFF_PARALLEL=1`` on a clean
+checkout of ``67221eb``) and, for the three tops, in run ``signoff-14b``
+(their whole sign-off runs again on the same layouts at ``719f974``). The
+records are "Slice faults and the bump grid" (``runs/slice_faults.rst``)
+and "Second sign-off of the mended slice" (``runs/signoff_14.rst``).
 
 Closed:
 
@@ -28,38 +30,44 @@ Closed:
 * A fetch returns the bank's row as it stands, and no peak uses a cached
   row that its frame has written since.
 * The top's static drop is analysed on one 50 um grid shared by both rails
-  (42 bumps a rail, where the old analysis had 84).
+  (42 bumps a rail, where the old analysis had 84): worst 1.15% (VDD, in
+  ``u_slice4``) at 1.0 GHz and 1.36% (VDD, in ``u_slice4``) in the grade,
+  against 2%.
+* The ECO stage of the 1.0 GHz slice sizes drivers against the routed
+  wires after its hold repair, so no hold cell breaks a slew limit.
+* The grade slice's ECO stage mirrors the one cell whose access the grade
+  top's deck had marked (V0.M1.AUX.3); the grade top's deck is clean.
+* Flat timing of the grade passes at SS with +5.3 ps (was -5.2 ps): the
+  grade top's clock stage aims the slices by constants measured on the
+  mended slice, and its ECO stage delays the merger's port registers, which
+  their clock gate reached 77 ps before the mean arrival that the
+  ``m_axis_tready`` budget counts from.
+* The ECO top is laid out again on the new top: ECO 1's repair aims past
+  the routed wires' delay, and the top keeps the 40 ps that the ECO may
+  not spend (1.0 GHz top +67.4 ps, was +24.9 ps).
+* The hand-off views of every configuration are written again from the new
+  layouts.
 
 Open and weaknesses:
 
-* Only the grade slice is signed off. In run ``signoff-13`` the 1.0 GHz
-  slice fails on one slew limit: one of the hold cells (HB1xp67) that its
-  ECO stage's hold repair put in drives 0.358 ns against 0.32 ns, and the
-  stage repairs no slew after that repair (``signoff/pending``). Both tops
-  pass every check but mutants, whose all draw caught 23 of 30 against 26:
-  the bench of that run reached the new logic in one slice only. The bench
-  of ``ae63b59`` reaches every slice, and with it the 1.0 GHz top's all draw
-  catches 26 of 30 (run ``mut-top-13b``, ``--only mutants``); the grade top's
-  draw with it was not run, and no whole sign-off of either top has run with
-  it. Because the slice's run failed, the 1.0 GHz top also fails its
-  ``levels`` check.
-* The grade top's deck found one V0.M1.AUX.3 marker inside ``u_slice0``, at
-  the grade slice's own (111.79, 83.29). The grade slice's sign-off drew 45
-  of its 225 deck windows and passed; the slice ECO stage's marker list
-  would mend the cell, and has not been run on it.
-* Setup at the 1.0 GHz top fell to +24.9 ps (release 1.0.1: +47.3 ps) and at
-  the grade top to +1.0 ps (release 1.2.1: +6.9 ps), and hold at the 1.0 GHz
-  top to +4.3 ps; the paths were not analysed.
-* Flat timing of the grade misses setup at SS by 5.2 ps, at ``scan_in[11]``
-  into its flop, which the grade top's sign-off times at +1.0 ps. The grade
-  top's clock stage aims the slices by two constants measured on the old
-  grade slice (the clock balance record), which were not measured again.
-* The ECO top of release 1.1 was not laid out again. The ECO script, now
-  able to take a lone flop and more than five groups, leaves the new paths
-  at +25.8 ps routed on the new top against the ECO's goal of +40 ps, so
-  the ECO top in use is release 1.1's, which carries the three faults. Its
-  'tool:' mutant row could not be tried again.
-* Releases 1.0.1, 1.1, 1.2 and 1.2.1 carry the three faults.
+* The ECO top fails one of its own goals: hold at FF is +1.9 ps against
+  +5 ps (``signoff/pending``). The ECO does not lower it; the 1.0 GHz top
+  that it is made on holds +1.4 ps, from the merger's port register
+  ``port_frame[6]`` into a stitcher entry, where release 1.0.1 held the
+  +5 ps that the goal assumes. The limit, 0, is met by both. Every other
+  check and goal of the ECO top passes, its all draw of mutants with 26 of
+  30, so its 'tool:' row has left ``signoff/pending``.
+* Hold at the 1.0 GHz top at FF is +1.4 ps (``signoff-13``: +4.3 ps). The
+  top's flow repairs hold with a 5 ps margin on the estimate after its
+  clock tree and has no stage that repairs it on the routed wires.
+* The grade's setup margin at SS stays under its aim of +20 ps: +6.7 ps at
+  the top's sign-off and +5.3 ps in flat timing. The top's worst paths
+  come from its input ports: ``s_axis_tvalid`` and ``s_axis_tdata`` into
+  the ingress, ``scan_in[32]`` into its flop.
+* The delay buffer after the merger's port clock gate is an ECO-stage
+  change of the grade top, found by reading that layout's paths, and
+  names the gate's instance; the clock stage does not yet balance gated
+  registers against a port budget's reference.
 * A frame start with candidates holds its slice for up to 11 cycles (21
   behind another start) while the matcher derives the frame's constants.
   Frames with all their rows are not slowed, and the latency promise now
@@ -70,9 +78,14 @@ Open and weaknesses:
 * Survivor 0 of the top's all draw, a stuck bit in the upper bound that
   centres w1, changes w1 by exactly S_o, which the target fold absorbs; it
   is argued equivalent, not proved.
-* The bench's runs take about 50 to 60 s together, over the 40 s that the
+* The bench's runs take about 42 to 48 s together, over the 40 s that the
   sign-off advises, which slows gate-level runs and mutants.
-* The hand-off views were not written again for the new layouts.
+* The first attempt at the ECO top's sign-off in ``signoff-14`` was killed
+  for want of memory, with three top-level runs, flat timing and a CI
+  trial side by side; the project's steps on the ECO top read the netlist,
+  parasitics and drop maps that it had written, which ``signoff-14b``
+  wrote again the same.
+* Releases 1.0.1, 1.1, 1.2 and 1.2.1 carry the three faults.
 
 Release 1.2.1
 -------------

@@ -539,3 +539,93 @@ in the file named in the last column.
      - ---
      - ---
      - slice_faults.rst
+   * - eco-slew-14
+     - both slices
+     - ECO stage with the slew round (1.0 GHz slice) and the marker's cell mirrored (grade slice) on the routed slices of signoff-13; signoff run --only slack,electrical on the 1.0 GHz slice
+     - +42.0 (1.0 GHz, sign-off); +22.1 (grade, own extraction)
+     - 0
+     - +14.1 (1.0 GHz, sign-off); +14.4 (grade)
+     - ---
+     - ---
+     - ---
+     - signoff_14.rst
+   * - top-margin-14
+     - top
+     - 1.0 GHz top laid out with setup repaired 30 ps ahead; signoff run --only slack,electrical
+     - +71.9 (sign-off)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - ---
+     - ---
+     - signoff_14.rst
+   * - eco1-relayout-14
+     - ECO top
+     - ECO 1 with repair aiming 140 ps on the top of top-margin-14
+     - +78.7 (new cells, routed)
+     - ---
+     - ---
+     - ---
+     - 0
+     - 20 added, 1 removed
+     - signoff_14.rst
+   * - flat-arrivals-14
+     - grade top
+     - make flat-arrivals on the grade of signoff-13: mean clock arrivals of the top and of each slice, flat and by the view
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - signoff_14.rst
+   * - grade-grt-14
+     - grade top
+     - three global-route settings on one placement; the chosen one routed
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - signoff_14.rst
+   * - grade-eco-14
+     - grade top
+     - ECO stage with hold repair keeping the setup margin, then with the port clock buffer (own extraction)
+     - +1.1, then +6.8
+     - ---
+     - +6.4, then +6.0
+     - ---
+     - 0
+     - 1,815, then 1,771 added
+     - signoff_14.rst
+   * - signoff-14
+     - both slices, both tops and the ECO top
+     - make signoff with --record and SIGNOFF_PARALLEL=1 on a clean checkout of 67221eb; tops failed on pending rows with nothing under them, ECO top's run killed for want of memory
+     - +42.0 / +67.4 / +31.5 / +6.7 (sign-off); flat func SS +42.0, +40.8 (ECO), +5.3 (grade)
+     - 0
+     - +14.1 / +1.4 / +13.9 / +6.2 (FF)
+     - 0
+     - 0
+     - 34,432 / 29,123 / 34,676 / 32,721
+     - signoff_14.rst
+   * - signoff-14b
+     - the three tops
+     - whole sign-off runs of rdh_top, rdh_top-1200 and rdh_top-eco1 on the layouts of signoff-14 at 719f974; the summary again over signoff-14's logs with these three in place
+     - +67.4 / +6.7 / +40.8 (ECO)
+     - 0
+     - +1.4 / +6.2 / +1.9 (FF; ECO goal +5: open)
+     - ---
+     - 0
+     - 29,123 / 32,721 / 29,142
+     - signoff_14.rst
+   * - handoff-14
+     - every configuration
+     - make handoff and make handoff-readback on the build of signoff-14 with the tops' folders of signoff-14b
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - signoff_14.rst

@@ -5,7 +5,10 @@ Three faults of the slice RTL were mended together, and the top's static
 drop was analysed again on one bump grid at the required 50 um pitch. Every
 configuration carries the slice, so the 1.0 GHz slice and top, the ECO top of
 release 1.1 and both levels of the 1.2 GHz grade were laid out again and
-signed off in one ``make signoff`` (run ``signoff-13``).
+signed off in one ``make signoff`` (run ``signoff-13``). What that run left
+open was mended, and every configuration signed off again, in runs
+``signoff-14`` and ``signoff-14b`` (record "Second sign-off of the mended
+slice").
 
 Faults and mends
 ----------------
