@@ -164,10 +164,11 @@ After the slice mends
 
 The three sets are written again from the layouts of run ``signoff-14``,
 with the sign-off folders of the slices from that run and of the three
-tops from run ``signoff-14b`` (run ``handoff-14``, ``make handoff`` and
-``make handoff-readback``). Every level's files change with the mended
-slice RTL: the slice's stream, netlist, views and parasitics at both
-grades, and the tops' through the slice and their own new layouts. The
+tops from run ``signoff-14b`` (run ``handoff-14``: the steps of ``make
+handoff`` and ``make handoff-readback``, one set at a time). Every level's
+files change with the mended slice RTL: the slice's stream, netlist, views
+and parasitics at both grades, and the tops' through the slice and their
+own new layouts. The
 ECO top is ECO 1 made again on the new 1.0 GHz top, and
 ``build/handoff/eco1/rdh_slice/`` equals ``build/handoff/rdh_slice/``.
 Outlines, pin sides and the bump plan stand. The read-back holds each top's

@@ -621,7 +621,7 @@ in the file named in the last column.
      - signoff_14.rst
    * - handoff-14
      - every configuration
-     - make handoff and make handoff-readback on the build of signoff-14 with the tops' folders of signoff-14b
+     - the steps of make handoff and make handoff-readback, one set at a time (grade, ECO top, 1.0 GHz), on the build of signoff-14 with the tops' folders of signoff-14b
      - ---
      - ---
      - ---

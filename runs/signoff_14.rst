@@ -197,7 +197,8 @@ and fails on the ECO top's run.
 Hand-off
 --------
 
-Run ``handoff-14`` wrote the three hand-off sets again on the build of
+Run ``handoff-14`` wrote the three hand-off sets again, one set at a time
+with the steps of ``make handoff`` and ``make handoff-readback``, on the build of
 ``signoff-14``, with the tops' sign-off folders of ``signoff-14b``, and
 read them back: placement passes for each top (603.6 x 335.7 um, 427
 signal pins, all with timing), and the views' slack stays within 2 ps of
