@@ -12,18 +12,20 @@
 # mirrored in its row, so that each of its nets gets new access. Where
 # eco_slew_round is 1, a last round sizes drivers against the routed wires'
 # slew. A level that meets both margins, has no marker and keeps its slew
-# limits passes through unchanged.
+# limits passes through unchanged. The stage writes eco_stage, 6_1_eco unless
+# the level names another.
 set build $::env(FLOW_BUILD)
 set block [ord::get_db_block]
+if {![info exists eco_stage]} { set eco_stage 6_1_eco }
 if {![info exists eco_slew_round]} { set eco_slew_round 0 }
 if {![info exists eco_hold_buffer]} { set eco_hold_buffer BUFx2_ASAP7_75t_SL }
 
 proc eco_parasitics {} {
-  global platform build
+  global platform build eco_stage
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/6_1_eco.input.spef
+  write_spef $build/$eco_stage.input.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_1_eco.input.spef
+    read_spef -corner $corner $build/$eco_stage.input.spef
   }
 }
 
@@ -73,7 +75,7 @@ lassign [eco_slacks before] setup_before hold_before
 # after repair, the cells whose pins changed are placed, their nets' wires are
 # rebuilt and the rows are filled again
 proc eco_reroute {pins_before} {
-  global build top_layer fillers
+  global build top_layer fillers eco_stage
   set block [ord::get_db_block]
   detailed_placement
   check_placement
@@ -88,8 +90,8 @@ proc eco_reroute {pins_before} {
   global_route -end_incremental
   if {[llength $changed]} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-      -output_drc $build/6_1_eco.drc.rpt -droute_time_limit 3000
-    check_antennas -report_file $build/6_1_eco.antenna.rpt
+      -output_drc $build/$eco_stage.drc.rpt -droute_time_limit 3000
+    check_antennas -report_file $build/$eco_stage.antenna.rpt
   }
   filler_placement $fillers
   global_connect
@@ -180,11 +182,11 @@ if {$eco_slew_round} {
 puts "eco: [expr {[eco_cell_count] - $cells_before}] cells added, [llength $changed] nets rerouted"
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
 
-set stream [open $build/6_1_eco.changes.rpt w]
+set stream [open $build/$eco_stage.changes.rpt w]
 puts $stream "nets rerouted [llength $changed]"
 foreach name $changed { puts $stream $name }
 close $stream
 slvt_share
-save_stage 6_1_eco
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build/6_1_eco.v
-report_cell_kinds $build/6_1_eco.cells.rpt
+save_stage $eco_stage
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build/$eco_stage.v
+report_cell_kinds $build/$eco_stage.cells.rpt

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set build $::env(FLOW_BUILD)
-read_db $build/5_2_route.odb
+read_db $build/5_3_hold.odb
 read_constraints 1
 set_propagated_clock [all_clocks]
 
