@@ -187,7 +187,12 @@ $(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/rout
 $(TOP)/5_2_route.odb: $(TOP)/route.stamp
 	$(call layout,rdh_top,route,func,5_2_route,SLICE_BUILD=$(SLICE))
 
-$(TOP)/finish.stamp: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/finish.tcl FORCE
+$(TOP)/hold.stamp: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/hold.tcl flow/grade/eco.tcl FORCE
+	$(call stamp)
+$(TOP)/5_3_hold.odb: $(TOP)/hold.stamp
+	$(call layout,rdh_top,hold,func,5_3_hold,SLICE_BUILD=$(SLICE))
+
+$(TOP)/finish.stamp: $(TOP)/5_3_hold.odb $(TOP_SDC) $(TOP_SETUP) flow/rdh_top/finish.tcl FORCE
 	$(call stamp)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.stamp
 	$(call layout,rdh_top,finish,func,6_final,SLICE_BUILD=$(SLICE))
