@@ -162,20 +162,19 @@ to the top's sign-off run (within 0.78 ps, run ``handoff-121``).
 After the slice mends
 ---------------------
 
-The three sets are written again from the layouts of run ``signoff-14``,
-with the sign-off folders of the slices from that run and of the three
-tops from run ``signoff-14b`` (run ``handoff-14``: the steps of ``make
-handoff`` and ``make handoff-readback``, one set at a time). Every level's
-files change with the mended slice RTL: the slice's stream, netlist, views
-and parasitics at both grades, and the tops' through the slice and their
-own new layouts. The
-ECO top is ECO 1 made again on the new 1.0 GHz top, and
+The three sets are written again from the layouts and sign-off folders of
+run ``signoff-15`` (run ``handoff-15``: the steps of ``make handoff`` and
+``make handoff-readback``, one set at a time). Every level's files change
+with the mended slice RTL: the slice's stream, netlist, views and
+parasitics at both grades, and the tops' through the slice and their own
+new layouts; the 1.0 GHz top's and the ECO top's also through the routed
+hold stage. The ECO top is ECO 1 made on that 1.0 GHz top, and
 ``build/handoff/eco1/rdh_slice/`` equals ``build/handoff/rdh_slice/``.
 Outlines, pin sides and the bump plan stand. The read-back holds each top's
-views to its own sign-off run: within 1.07 ps at the 1.0 GHz top (setup
-in ``func`` at SS), 0.00 ps at the ECO top and 0.86 ps at the grade top
-(hold in ``func`` at FF), against 2 ps, and every pin of each abstract
-has timing. The ECO top's abstract equals the 1.0 GHz top's byte for
+views to its own sign-off run: within 0.04 ps at the 1.0 GHz top (setup in
+``func`` at SS), 0.00 ps at the ECO top and 0.86 ps at the grade top (hold
+in ``func`` at FF), against 2 ps, and every pin of each abstract has
+timing. The ECO top's abstract equals the 1.0 GHz top's byte for
 byte.
 
 Virus activity

@@ -95,9 +95,10 @@ Slice mends and bump grid
 -------------------------
 
 After release 1.2.1 the slice RTL was mended in three places (the release
-notes, section Slice mends and bump grid), and both slices, both tops and
-the ECO top were laid out again and signed off (runs ``signoff-14`` and
-``signoff-14b``); the release notes list what stays open. For the chip:
+notes, section Slice mends and bump grid), the 1.0 GHz top mends hold on its
+routed wires, and both slices, both tops and the ECO top were laid out again
+and signed off (run ``signoff-15``); the release notes list what stays open.
+For the chip:
 
 * Ports, outlines, the slice placement, the layers and the clock
   budgets are those of releases 1.0.1 and 1.2.1. The slice's outline stays
@@ -113,8 +114,13 @@ the ECO top were laid out again and signed off (runs ``signoff-14`` and
 * Insertion from the ``clk`` pin to every sink at SS is 385.7 to 490.4 ps
   at 1.0 GHz and 422.2 to 516.4 ps in the grade, skew 76.3 and 71.9 ps
   across the hierarchy and 43.0 and 41.7 ps in a slice (run
-  ``signoff-14``, ``make flat``); the FF figures were not measured on these
-  layouts.
+  ``signoff-15``, ``make flat``). At FF it is 270.3 to 345.8 ps and 283.2 to
+  365.4 ps, skew 60.0 and 66.1 ps across the hierarchy and 33.6 and 29.7 ps
+  in a slice (run ``flat-clock-ff-15``, ``make flat-clock-ff`` on the same
+  views).
+* The 1.0 GHz top holds +11.1 ps at FF (+1.4 ps in run ``signoff-14b``): its hold
+  buffers change the top's netlist and parasitics, not its ports, pins,
+  outline or clock tree.
 * The ECO top is ECO 1 made again on the new 1.0 GHz top, with the same
   ports, pins and outline; the grade top's ECO stage adds one clock buffer
   after the merger's port clock gate, which moves the merger's port
@@ -537,13 +543,13 @@ levels.
 =============  ======  ==============================  ==============================  =====================
 Level          Limit   VDD                             VSS                             Run
 =============  ======  ==============================  ==============================  =====================
-``rdh_slice``  1.0%    0.46% (2.91 mV) at              0.43% (2.69 mV) at              ``signoff-14``
+``rdh_slice``  1.0%    0.46% (2.91 mV) at              0.43% (2.69 mV) at              ``signoff-15``
                        (77.4, 140.7) on M1             (77.4, 140.4) on M1
-``rdh_top``    2.0%    1.15% (7.23 mV) at              1.11% (7.02 mV) at              ``signoff-14``
+``rdh_top``    2.0%    1.15% (7.23 mV) at              1.11% (7.02 mV) at              ``signoff-15``
                        (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
-grade slice    1.0%    0.65% (4.09 mV) at              0.52% (3.30 mV) at              ``signoff-14``
+grade slice    1.0%    0.65% (4.09 mV) at              0.52% (3.30 mV) at              ``signoff-15``
                        (77.6, 140.7) on M1             (77.2, 140.4) on M1
-grade top      2.0%    1.36% (8.55 mV) at              1.32% (8.31 mV) at              ``signoff-14``
+grade top      2.0%    1.36% (8.55 mV) at              1.32% (8.31 mV) at              ``signoff-15``
                        (76.5, 260.0) in ``u_slice4``   (226.7, 75.3) in ``u_slice1``
 =============  ======  ==============================  ==============================  =====================
 

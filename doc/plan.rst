@@ -169,8 +169,9 @@ top                             15,000          about 30,000    30,000
 whole design                    about 207,000   about 296,000   ---
 ==============================  ==============  ==============  ==========================
 
-The top synthesises to about 21,700 cells and places to about 30,000 with
-its scan, clock and repair buffers. The ceilings of the limits count
+The top synthesises to about 21,900 cells and places to 31,000 to 33,000
+with its scan, clock, repair and hold buffers (runs ``signoff-14`` and
+``signoff-15``). The ceilings of the limits count
 synthesised cells at twice the estimate. The frozen outlines stand in the
 limits as goals on die area, at most 20,221 um2 for the slice and
 202,629 um2 for the top, so an outline change needs a reason from a report.
@@ -267,7 +268,11 @@ Timing budgets
 --------------
 
 All targets are at SS, 0.63 V, 100 C with a 5% derate, and hold is also met at
-FF. Uncertainty is 30 ps for setup and 8 ps for hold.
+FF. Uncertainty is 30 ps for setup and 8 ps for hold. Each routed level
+mends hold at FF on its extracted wires: each slice to 10 ps, since flat
+timing reads hold inside a block a few picoseconds worse than the block
+alone; the 1.0 GHz top to 10 ps, so that an ECO made on it keeps 5 ps; the
+grade top to 3 ps.
 
 ==================================  ==================================================
 Interface                           Budget

@@ -11,14 +11,15 @@ Slice mends and bump grid
 -------------------------
 
 This revision follows release 1.2.1 and is not a release. It mends three
-faults of the slice RTL, which every configuration carries, and feeds the
-top from one bump grid at the required 50 um pitch. Both slices, both tops
-and the ECO top were laid out again and signed off in run ``signoff-14``
-(``make signoff`` with ``--record`` and ``SIGNOFF_PARALLEL=1`` on a clean
-checkout of ``67221eb``) and, for the three tops, in run ``signoff-14b``
-(their whole sign-off runs again on the same layouts at ``719f974``). The
-records are "Slice faults and the bump grid" (``runs/slice_faults.rst``)
-and "Second sign-off of the mended slice" (``runs/signoff_14.rst``).
+faults of the slice RTL, which every configuration carries, feeds the top
+from one bump grid at the required 50 um pitch, and mends the 1.0 GHz top's
+hold on its routed wires. Both slices, both tops and the ECO top were laid
+out again and signed off in run ``signoff-15`` (``make signoff`` with
+``--record`` and ``SIGNOFF_PARALLEL=1`` on a clean checkout of
+``c64c9bc``); the slices' and the grade's layouts equal those of run
+``signoff-14`` byte for byte. The records are "Slice faults and the bump
+grid", "Second sign-off of the mended slice" and "Routed hold of the
+1.0 GHz top".
 
 Closed:
 
@@ -44,22 +45,17 @@ Closed:
   ``m_axis_tready`` budget counts from.
 * The ECO top is laid out again on the new top: ECO 1's repair aims past
   the routed wires' delay, and the top keeps the 40 ps that the ECO may
-  not spend (1.0 GHz top +67.4 ps, was +24.9 ps).
+  not spend (1.0 GHz top +61.4 ps, was +24.9 ps in run ``signoff-13``).
+* The 1.0 GHz top mends hold at FF on its extracted, routed wires with a
+  10 ps margin (stage ``5_3_hold``, 2,138 buffers): +11.1 ps at FF (was
+  +1.4 ps in run ``signoff-14b``), and the ECO top made on it holds
+  +11.2 ps against its own goal of +5 ps (was +1.9 ps); every configuration
+  SIGNOFF PASS, and ``signoff/pending`` is empty.
 * The hand-off views of every configuration are written again from the new
   layouts.
 
 Open and weaknesses:
 
-* The ECO top fails one of its own goals: hold at FF is +1.9 ps against
-  +5 ps (``signoff/pending``). The ECO does not lower it; the 1.0 GHz top
-  that it is made on holds +1.4 ps, from the merger's port register
-  ``port_frame[6]`` into a stitcher entry, where release 1.0.1 held the
-  +5 ps that the goal assumes. The limit, 0, is met by both. Every other
-  check and goal of the ECO top passes, its all draw of mutants with 26 of
-  30, so its 'tool:' row has left ``signoff/pending``.
-* Hold at the 1.0 GHz top at FF is +1.4 ps (``signoff-13``: +4.3 ps). The
-  top's flow repairs hold with a 5 ps margin on the estimate after its
-  clock tree and has no stage that repairs it on the routed wires.
 * The grade's setup margin at SS stays under its aim of +20 ps: +6.7 ps at
   the top's sign-off and +5.3 ps in flat timing. The top's worst paths
   come from its input ports: ``s_axis_tvalid`` and ``s_axis_tdata`` into
@@ -80,11 +76,9 @@ Open and weaknesses:
   is argued equivalent, not proved.
 * The bench's runs take about 42 to 48 s together, over the 40 s that the
   sign-off advises, which slows gate-level runs and mutants.
-* The first attempt at the ECO top's sign-off in ``signoff-14`` was killed
-  for want of memory, with three top-level runs, flat timing and a CI
-  trial side by side; the project's steps on the ECO top read the netlist,
-  parasitics and drop maps that it had written, which ``signoff-14b``
-  wrote again the same.
+* The routed hold stage adds about eight buffers for each endpoint that it
+  mends (124.7 um2 of cell area at the top) and costs the top 6.0 ps of
+  setup; a margin nearer the 5 ps that the ECO needs was not tried.
 * Releases 1.0.1, 1.1, 1.2 and 1.2.1 carry the three faults.
 
 Release 1.2.1

@@ -629,3 +629,43 @@ in the file named in the last column.
      - ---
      - ---
      - signoff_14.rst
+   * - hold-15
+     - 1.0 GHz top and ECO top
+     - routed hold stage 5_3_hold (FF, 10 ps margin, setup kept at 45 ps) on the build of signoff-14, ECO 1 made again on it; signoff run --only timing on each
+     - +61.4 / +43.5 (ECO) (sign-off)
+     - 0
+     - +11.1 / +11.2 (FF)
+     - ---
+     - 0
+     - 2,138 hold buffers added
+     - signoff_15.rst
+   * - signoff-15
+     - both slices, both tops and the ECO top
+     - make signoff with --record and SIGNOFF_PARALLEL=1 on a clean checkout of c64c9bc; every run SIGNOFF PASS
+     - +42.0 / +61.4 / +43.5 (ECO) / +31.5 / +6.7 (sign-off); flat func SS +42.0, +42.0 (ECO), +5.3 (grade); summary 32 of 32
+     - 0
+     - +14.1 / +11.1 / +11.2 (ECO) / +13.9 / +6.2 (FF)
+     - 0
+     - 0
+     - 34,432 / 31,261 / 31,280 (ECO) / 34,676 / 32,721
+     - signoff_15.rst
+   * - flat-clock-ff-15
+     - 1.0 GHz and grade hierarchies
+     - make flat-clock-ff on the sign-off views of signoff-15 (the grade with its own slice, netlists and parasitics)
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - signoff_15.rst
+   * - handoff-15
+     - every configuration
+     - the steps of make handoff and make handoff-readback, one set at a time (1.0 GHz, grade, ECO top), on the build of signoff-15
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - signoff_15.rst

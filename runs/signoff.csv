@@ -53,19 +53,19 @@ rdh_top,bench_slice_virus_end_ns,9756
 rdh_top,bench_slice_virus_start_ns,9533
 rdh_top,bench_top_virus_end_ns,7476
 rdh_top,bench_top_virus_start_ns,2607
-rdh_top,cell_area_um2,5737.51
+rdh_top,cell_area_um2,5862.24
 rdh_top,core_area_um2,24194.2
 rdh_top,die_area_um2,202629
 rdh_top,excepted_endpoints,836
 rdh_top,exceptions,9
-rdh_top,hold_slack_ns,0.001377
+rdh_top,hold_slack_ns,0.011121
 rdh_top,max_delays_ns,1
 rdh_top,period_ns,1
-rdh_top,power_mw,269.966
-rdh_top,setup_slack_ns,0.067417
+rdh_top,power_mw,269.972
+rdh_top,setup_slack_ns,0.061444
 rdh_top,synth_cells,21896
 rdh_top,timed_endpoints,43138
-rdh_top,wire_length_um,491254
+rdh_top,wire_length_um,492182
 rdh_top-1200,bench_detection_rate_pct,100
 rdh_top-1200,bench_idle_worst_cycles,2
 rdh_top-1200,bench_latency_cycles,21
@@ -99,16 +99,16 @@ rdh_top-eco1,bench_slice_virus_end_ns,9756
 rdh_top-eco1,bench_slice_virus_start_ns,9533
 rdh_top-eco1,bench_top_virus_end_ns,7476
 rdh_top-eco1,bench_top_virus_start_ns,2607
-rdh_top-eco1,cell_area_um2,5739.26
+rdh_top-eco1,cell_area_um2,5863.99
 rdh_top-eco1,core_area_um2,24194.2
 rdh_top-eco1,die_area_um2,202629
 rdh_top-eco1,excepted_endpoints,836
 rdh_top-eco1,exceptions,9
-rdh_top-eco1,hold_slack_ns,0.001854
+rdh_top-eco1,hold_slack_ns,0.011247
 rdh_top-eco1,max_delays_ns,1
 rdh_top-eco1,period_ns,1
-rdh_top-eco1,power_mw,269.968
-rdh_top-eco1,setup_slack_ns,0.040762
+rdh_top-eco1,power_mw,269.975
+rdh_top-eco1,setup_slack_ns,0.043538
 rdh_top-eco1,synth_cells,21880
 rdh_top-eco1,timed_endpoints,43138
-rdh_top-eco1,wire_length_um,492243
+rdh_top-eco1,wire_length_um,493178
